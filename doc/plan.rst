@@ -1,0 +1,404 @@
+Design plan
+===========
+
+Usakos-ECA is the color export buffer and slot-credit allocator of one
+shader engine, built on the ASAP7 PDK at 800 MHz. It sits between the shader
+arrays and the engine's eight render backends. Waves reserve buffer slots
+before they issue, their 2x2-quad color exports are written into those
+slots, and each slice reads its slots out to its backend in primitive order
+once the primitive has retired. The ports, registers and transactions are
+specified in the interface specification. This document gives the
+structure, the floorplan and clocking, and the derivation of the main sizes
+and margins.
+
+Structure
+---------
+
+The design has two levels, each signed off on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Contents
+   * - ``eca_top``
+     - 1
+     - reservation queue, grant loop with eight free-slot counters, retire
+       tracker of 64 entries, export bus input and distribution registers,
+       landing and release paths, register port on ``reg_clk``, reset
+       synchronizers
+   * - ``eca_slice``
+     - 8, as ``g_slice[0..7].u_slice``
+     - input registers, quad pack network, per-tag unlanded counters,
+       slot lists, four ``fakeregfile_128x64`` SRAMs behind
+       ``eca_slot_ram``, slot metadata, read-out with skid buffer, credit
+       check
+
+Data enters at the south center of the top, runs north through the channel
+between slices 3 and 4, spreads west and east along the top band, and enters
+each slice from the north. Each slice sends its read-out to its backend from
+its south edge, and takes the backend's credits there.
+
+Pipeline
+--------
+
+Edges are counted from the edge that samples the named event.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Edges
+     - Notes
+   * - reservation handshake to head register
+     - 1
+     - operands precomputed: compare count, decrement count, count times
+       targets, error class
+   * - head register to ``res_grant``
+     - 1
+     - the grant loop: compare, mask and counter update in one cycle
+   * - grant to slice per-tag count
+     - 2
+     - distribution register in the top band, slice input register
+   * - beat at the top pins to slice input register
+     - 2
+     - input register near the pins, west or east distribution copy
+   * - slice input register to landing report
+     - 3
+     - count check, two pack stages, then slot pop, SRAM write, list append
+   * - landing report to tracker count
+     - 2
+     - landing register in the top, then the entry's count
+   * - tracker release to the slice's read-out list
+     - 2
+     - slice release register, then the list is moved
+   * - read-out list pop to ``bk_valid``
+     - 2
+     - SRAM read, output register with skid buffer at the south edge
+   * - credit at the backend pin to ``res_grant``
+     - 4
+     - see `Credit path`_
+
+A grant reaches a slice's per-tag count at edge G+2. The earliest beat of
+the wave is sampled at the top pins at G+1 and reaches the slice's count
+check at G+4, so the count is ready two edges ahead. A tracker entry released
+at R reaches every slice's list at R+2, while a beat with the reused tag can
+land no earlier than R+7.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (1.25 ns) runs everything except the register port front end,
+which runs on ``reg_clk`` (5 ns, asynchronous). A register access crosses
+with a four-phase handshake whose request and acknowledge pass through
+two-flop synchronizers (``eca_sync2``). The address, write data and read data
+are held in registers without reset, stable while qualified by the
+synchronized request or acknowledge.
+
+Each reset pin is synchronized in its own domain by ``eca_reset_sync``, which
+asserts at once and releases through two stages. ASAP7's scan flops have no
+asynchronous reset, so every other register takes a synchronous reset from
+the synchronizer's output. The top drives each slice's reset from one
+register stage. With ``test_mode`` at 1 the synchronizers pass the pins
+through.
+
+Clock gates (``eca_clock_gate``, one wrapper around ``ICGx1_ASAP7_75t_R``)
+enable every register bank with an idle state: slot metadata and link
+pointers per slot, per-tag counters and list pointers, pipeline and output
+registers, tracker entries and queue entries. ``scan_en`` drives every
+gate's test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``reg_clk``
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - 1.25 ns
+     - 5 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+     - 1
+
+Every flop is on a scan chain. A slice has four chains, from
+``scan_in[3:0]`` to ``scan_out[3:0]``. The top has two ``core_clk`` chains
+and one ``reg_clk`` chain, and passes each slice's chains straight to its own
+``scan_in`` and ``scan_out`` bits. No chain mixes the two clocks or ends on
+the first stage of a synchronizer.
+
+Memories
+--------
+
+Each slice holds four ``fakeregfile_128x64`` macros (8.36 x 33.6 um, 128
+words of 64 bits, one read and one write port on ``core_clk``), one per
+pixel of the quad. Slot *s* is word *s* of every macro. With ``SLOTS`` below
+128 the upper words are unused. The macro has a typical timing view only,
+so its figures are estimates and it is timed with a 10% derate. Its inputs
+need 50 ps of hold at every corner. The project's own simulation model
+replaces the kit's, which has other ports.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The slice's core area is its standard-cell area, with scan flops, plus the
+four SRAMs, at the specification's starting utilization of 46%. The top's
+outline is 3:1 with the long edge south. Its width is eight slices, seven
+channels and two end strips, and its height is a slice, a south strip and
+the band. For a slice core of width *w* and area *A* this gives
+8w\ :sup:`2` + bw - 3A = 0, where *b* collects the fixed strips and the band.
+The band target is 25 um. The floorplan script solves the equation from the
+synthesized netlist and snaps the result to the 0.432 um by 2.16 um grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - standard-cell area of a slice with scan flops
+     - 3,798.9 um\ :sup:`2` (19,227 cells, 6,570 flops)
+   * - SRAM area
+     - 4 x 280.9 = 1,123.6 um\ :sup:`2`
+   * - core area at 46%
+     - 10,701 um\ :sup:`2`
+   * - solved core width
+     - 62.13 um
+   * - slice die
+     - 64.368 x 174.960 um, margin 1.08 um
+   * - starting utilization of the slice
+     - 45.8%
+   * - channels between slices
+     - 11.664 um (at most 12 um)
+   * - end strips, south strip
+     - 4.32 um, 2.16 um
+   * - top outline
+     - 605.232 x 203.040 um, aspect 2.98
+   * - top band
+     - 25.92 um
+
+The figures come from the first synthesis of the full-size RTL with
+``SLOTS`` = 128 and are recomputed by the floorplan script until the outline
+is frozen.
+
+Slice
+~~~~~
+
+The pack network lies at the north edge under the export pins. The four
+SRAMs stand in the middle, pixels 0 and 1 on the west edge (mirrored) and
+pixels 2 and 3 on the east edge, flush with the core edge so that no short
+row is left beside them, with their pin edges facing the center, where the
+metadata and the write and read paths meet. The read-out registers and the
+credit input lie at the south edge.
+
+Top
+~~~
+
+The eight slices stand in one row on the south edge, 0 to 7 from west to
+east, all unmirrored so that every backend's pins keep the crossbar's LSB-west
+order. The band along the north edge holds the allocator, tracker and
+register port at its center. The export bus and reservation pins sit on the
+south edge between backend 3's and backend 4's pins, on M7, and run north
+through the channel between slices 3 and 4, where the input registers and
+repeaters are placed, and over those two slices on M7. Each backend's
+read-out and credit pins lie directly below its slice, at the x of the slice
+pin that they join. The register port, clocks and test ports are on the
+north edge. The pin order is one table, ``flow/pin_order.csv``.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Contents
+   * - slice north
+     - 328 and 2 spare
+     - export beat (285), rsv, rel, land, drop, ``free_inc``, clock, reset,
+       scan
+   * - slice south
+     - 292
+     - read-out (284) and credits (8)
+   * - top south
+     - 2,725
+     - eight backends (2,336), export bus (289), reservations (100)
+   * - top north
+     - 151
+     - register port (74), clocks, resets, test (77)
+
+Band track budget
+~~~~~~~~~~~~~~~~~
+
+The band's horizontal layers give 25.92 / 0.048 = 540 tracks on M4 and
+25.92 / 0.064 = 405 on M6. The west and east halves share tracks, so the
+export run takes 289 of the 945, and the reservation, release, landing,
+credit and reset signals of four slices about 77 more, for 39% of the two
+layers before the top's own wiring. The channel between slices 3 and 4
+gives 243 tracks on M5 and 182 on M7 for the 389 pins of the export bus and
+the reservation port, and M7 over slices 3 and 4 gives another 2,011.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Slice
+     - Top
+   * - M1, M2
+     - rails, signals
+     - rails, signals
+   * - M3, M4
+     - signals
+     - signals
+   * - M5, M6
+     - signals, supply straps, supply pins on M6
+     - signals, grid outside the slices
+   * - M7
+     - none
+     - signals, mainly vertical runs over the slices, supply straps
+   * - M8, M9
+     - none
+     - supply mesh, fed at the chip's bump pattern
+
+Timing budgets
+--------------
+
+Interfaces
+~~~~~~~~~~
+
+Budgets outside the block count from the mean clock arrival at the port
+registers. What is left inside one 1.25 ns cycle at the slow corner, after
+the 35 ps setup uncertainty, must hold the input buffer, the wire to the
+port register and its setup, or the register's clock-to-output, the wire and
+the output buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside (ps)
+     - Inside (ps)
+     - Register
+   * - export bus in
+     - 500
+     - 715
+     - top input register in the channel by the pins
+   * - reservations in and out
+     - 560
+     - 655
+     - top queue and answer registers
+   * - backend read-out out, ``bk_ready`` in
+     - 625
+     - 590
+     - slice output and skid registers at the south edge
+   * - backend credits in
+     - 650
+     - 565
+     - slice credit register at the south edge
+   * - register port
+     - 2,000 on ``reg_clk``
+     - 2,965
+     - register side of the crossing
+
+Slice ports
+~~~~~~~~~~~
+
+The slice's port budgets follow from the top's. Its north ports connect to
+registers in the top band, so the slice gives up to 800 ps outside on them,
+which leaves the top 450 ps for the clock-to-output and a wire of up to
+300 um. Its read-out outputs and credit inputs connect straight to the
+top's south pins through the south strip, so they take the top's budgets
+plus 50 ps of top wire and buffer (675 ps for ``bk_*``, 700 ps for
+``cr_*``).
+
+Grant loop
+~~~~~~~~~~
+
+The grant loop holds the free counts, the head request and the count of
+open tracker entries in registers. In one cycle it compares each targeted
+slice's count with the compare operand, ANDs the results with the mask and
+the tracker and sequence checks, and updates every count by the decrement
+operand and that cycle's credit. The two operands are registered separately
+in the head register, so a constant added to the compare operand later does
+not lengthen the loop. At synthesis the loop met 1.25 ns with over 200 ps to
+spare.
+
+Credit path
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E0
+     - the credit is sampled into the slice's credit register at its south
+       edge
+   * - E1
+     - the slot's state is checked; a sent slot is freed
+   * - E2
+     - ``free_inc`` is registered at the slice's north edge
+   * - E3
+     - the slice's free count is updated in the top
+   * - E4
+     - a waiting reservation that needs that slot is granted, with
+       ``res_grant`` registered
+
+The specification's limit is E0 + 5, so one spare cycle is held for a
+register on the wire from slice 0 or 7 to the center of the band (about
+300 um) should that wire not close in one cycle.
+
+SRAM hold
+~~~~~~~~~
+
+Every SRAM input needs 50 ps of hold. The SRAMs' clock pins are taken off
+the macro tree and clocked from the register tree, so that their clock
+arrives with the flops that drive them. The short paths are then padded by a
+few buffers on each input rather than a wall of hold buffers against an
+early macro clock.
+
+Power and IR drop
+-----------------
+
+The static IR-drop target is 3% of the supply per rail, shared as 0.5%
+within a slice and 2.5% from the top's feed points to the slice pins and
+the top's cells, because the drops of the two levels add. The 32 SRAMs at
+6 mW each draw 192 mW, about 2 W/mm\ :sup:`2` over the slice row before any
+logic, so the top's mesh on M8 and M9 is fed at every bump of the chip's
+pattern, on the straps under each bump.
+
+Sizing
+------
+
+``SLOTS`` is set to bring eight slices and the top nearest 223,000 placed
+cells. At ``SLOTS`` = 128 a slice synthesizes to about 19,200 cells and
+places to 20,700, and the top places to 21,100 cells with the slices as
+blocks. The clock trees and the hold buffers on the SRAM inputs (80 inputs
+per macro) are expected to add about 3,000 cells per slice, which gives
+8 x 23,700 + 21,100 = 210,700. A lower ``SLOTS`` only moves the count
+further away, so ``SLOTS`` stays at 128. The count is checked again at the
+first routed pass.
+
+Provisions for the ECOs
+-----------------------
+
+The grant reserve adds a second registered compare operand (slot count plus
+2) in the head register, off the loop, while the decrement operand, the
+slices' counts and the tracker keep the slot count. Counts above ``SLOTS`` -
+2 then become protocol errors. The credit error flag adds a sticky flop in
+each slice, set where the slice drops a credit for a slot that is not sent
+(``credit_drop`` in ``eca_credit``), and a register at address 0x48. Each
+slice keeps two spare pin positions on its north edge for the new ports.
