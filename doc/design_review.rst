@@ -23,7 +23,7 @@ it.
      - high
      - The handshake only queues. A registered ``res_grant`` answers every
        reservation in order, and waves issue only on it.
-     - ``zero_free``: a reservation held ungranted for many cycles at zero
+     - ``grant``: a reservation held ungranted for many cycles at zero
        free slots while the queue takes the next one.
    * - DR-2
      - A read-out that selects slots by tag sends a reused tag's slot ahead
@@ -31,7 +31,7 @@ it.
      - high
      - Each slice keeps a list per tag and moves it onto its read-out list
        at the release.
-     - ``stall_wrap``: one backend stalled across more than 64 releases,
+     - ``stall``: one backend stalled across more than 64 releases,
        every beat's order checked against the model.
    * - DR-3
      - A slot that is still written is selected again before it is sent,
@@ -129,5 +129,5 @@ it.
      - After every core reset the core side holds its acknowledge low and
        ignores requests for 32 cycles, and the register side starts a
        crossing only when the synchronized acknowledge is low.
-     - ``short_reset``: a core reset right after an acknowledge, then a
+     - ``core_reset``: a core reset right after an acknowledge, then a
        read that must return its own data.

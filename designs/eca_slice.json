@@ -1,0 +1,54 @@
+{
+  "top": "eca_slice",
+  "files": [
+    "rtl/pkg/eca_pkg.sv",
+    "rtl/common/eca_clock_gate.sv",
+    "rtl/common/eca_reset_sync.sv",
+    "rtl/common/eca_slot_ram.sv",
+    "rtl/common/eca_sync2.sv",
+    "rtl/slice/eca_credit.sv",
+    "rtl/slice/eca_mix.sv",
+    "rtl/slice/eca_pack.sv",
+    "rtl/slice/eca_readout.sv",
+    "rtl/slice/eca_slot_lists.sv",
+    "rtl/slice/eca_slot_meta.sv",
+    "rtl/slice/eca_slot_queue.sv",
+    "rtl/slice/eca_tag_count.sv",
+    "rtl/slice/eca_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "eca_tb",
+    "files": [
+      "rtl/top/eca_csr_front.sv",
+      "rtl/top/eca_csr_regs.sv",
+      "rtl/top/eca_export_fanout.sv",
+      "rtl/top/eca_grant_loop.sv",
+      "rtl/top/eca_landing_merge.sv",
+      "rtl/top/eca_res_queue.sv",
+      "rtl/top/eca_retire_tracker.sv",
+      "rtl/top/eca_top.sv",
+      "model/eca_model.sv",
+      "tb/eca_tb_pkg.sv",
+      "tb/eca_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": ["+test=workload", "+test=grant", "+test=credit", "+test=core_reset", "+test=reg_reset", "+test=errors", "+test=registers", "+test=stall", "+test=random +seed=1", "+test=random +seed=2"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/eca_model.sv",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/eca_slice/setup.tcl", "sdc": ["constraints/eca_slice_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {
+    "kind": "own",
+    "documents": ["R. B. Lee, Subword Permutation Instructions for Two-Dimensional Multimedia Processing in MicroSIMD Architectures, section 3.2"]
+  }
+}
