@@ -1,0 +1,95 @@
+include = "signoff/eca_top.limits.toml"
+design = "designs/eca_top.json"
+
+[vars]
+slice_views = "build/eca_slice/views"
+
+[files]
+synth = "build/eca_top/synth/eca_top.v"
+def = "build/eca_top/final/eca_top.def"
+gds = "build/eca_top/final/eca_top.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+# the slice partition, hardened and placed eight times
+[[macro]]
+name = "eca_slice"
+lef = "$slice_views/eca_slice.lef"
+gds = "build/eca_slice/final/eca_slice.gds"
+lib = { slow = "$slice_views/eca_slice_slow.lib", typical = "$slice_views/eca_slice_typical.lib", fast = "$slice_views/eca_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/eca_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eca_top_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains after synthesis; the RTL only declares the scan ports and ties scan_out low"
+
+# register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_front.cross_req"]
+reason = "register request from reg_clk, taken into core_clk by a two-flop synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_regs.cross_ack"]
+reason = "acknowledge from core_clk, taken back into reg_clk by a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_front.cross_write", "u_csr_front.cross_addr", "u_csr_front.cross_wdata"]
+reason = "request words held on reg_clk from before the request rises until the acknowledge is seen; the core reads them only behind the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_regs.cross_rdata"]
+reason = "read word held on core_clk from before the acknowledge rises until the next request; the register side loads it only behind the synchronised acknowledge"
+
+# asynchronous resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset pin asserts at once and is released through a two-stage synchroniser in its own clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift mode test_mode bypasses the reset synchronisers, so every register's reset follows its pin directly under the tester's control"
+
+# scan ports and shift mode, beside the specification's budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# functional ports keep their budgets in shift mode; the least is bound here
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
