@@ -1,0 +1,112 @@
+THREADS := 8
+BUILD ?= build
+PYTHON ?= python3
+
+# the last netlist of the flow goes to equivalence checking; taps carry no logic
+EQ_NETLIST_eca_slice = $(BUILD)/eca_slice/place/eca_slice.v
+EQ_NETLIST_eca_top = $(BUILD)/eca_top/place/eca_top.v
+EQ_IGNORED_CELLS_eca_slice = TAPCELL_ASAP7_75t_R
+EQ_IGNORED_CELLS_eca_top = TAPCELL_ASAP7_75t_R
+
+-include tools/synth.mk tools/sim.mk tools/equivalence.mk tools/tools.mk
+include tools/pnr.mk
+
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+
+NETLIST_eca_slice ?= build/eca_slice/synth/eca_slice.v
+NETLIST_eca_top ?= build/eca_top/synth/eca_top.v
+SDC_eca_slice ?= constraints/eca_slice_func.sdc
+SDC_eca_top ?= constraints/eca_top_func.sdc
+
+FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl)) tools/pnr.mk
+SLICE_VIEWS := $(BUILD)/eca_slice/views
+
+.PHONY: FORCE views-eca_slice check-floorplan check-floorplan-bad $(foreach level,eca_slice eca_top,$(addsuffix -$(level),floorplan pdn place picture check-floorplan))
+
+FORCE:
+
+# a stage's key changes only with the content of its inputs, so dates alone redo nothing
+define write_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(1)); echo "threads $(THREADS) $(PNR_VERSION)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "$(1) $(2)"
+	@mkdir -p $(BUILD)/$(1)/$(2)
+	@rm -f $(BUILD)/$(1)/$(2)/$(1).odb
+	@LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1)/$(2) $(3) $(PNR_RUN) flow/$(1)/$(4).tcl \
+	  > $(BUILD)/$(1)/$(2)/$(4)$(5).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(2)/$(4)$(5).log; exit 1; }
+endef
+
+# stages of one level
+define level_rules
+$(BUILD)/$(1)/floorplan/key: $$(NETLIST_$(1)) $$(SDC_$(1)) $(2) FORCE
+	$$(call write_key,$$(NETLIST_$(1)) $$(SDC_$(1)) $$(wildcard constraints/$(1)_*.sdc) $(2) $(FLOW_LIB) flow/pin_order.csv flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl)
+
+$(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/floorplan/key
+	$$(call run_stage,$(1),floorplan,NETLIST=$$(NETLIST_$(1)) SDC=$$(SDC_$(1)) $(3),floorplan)
+
+$(BUILD)/$(1)/pdn/key: $(BUILD)/$(1)/floorplan/$(1).odb FORCE
+	$$(call write_key,$(BUILD)/$(1)/floorplan/key $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/pdn.tcl)
+
+$(BUILD)/$(1)/pdn/$(1).odb: $(BUILD)/$(1)/pdn/key
+	$$(call run_stage,$(1),pdn,PREVIOUS_DB=$(BUILD)/$(1)/floorplan/$(1).odb SDC=$$(SDC_$(1)) $(3),pdn)
+
+$(BUILD)/$(1)/place/key: $(BUILD)/$(1)/pdn/$(1).odb FORCE
+	$$(call write_key,$(BUILD)/$(1)/pdn/key $(FLOW_LIB) flow/$(1)/setup.tcl flow/$(1)/scan.tcl flow/$(1)/place.tcl)
+
+$(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/place/key
+	$$(call run_stage,$(1),place,PREVIOUS_DB=$(BUILD)/$(1)/pdn/$(1).odb SDC=$$(SDC_$(1)) $(3),place)
+
+$(BUILD)/$(1)/place/$(1).v $(BUILD)/$(1)/place/$(1).def: $(BUILD)/$(1)/place/$(1).odb ;
+
+$(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/place/$(1).odb flow/lib/picture.tcl
+	@DEF=$(BUILD)/$(1)/place/$(1).def PICTURE=$$@ EXTRA_LEFS="$(4)" $(PICTURE_RUN) flow/lib/picture.tcl \
+	  > $(BUILD)/$(1)/place/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/place/picture.log; exit 1; }
+
+floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).odb
+pdn-$(1): $(BUILD)/$(1)/pdn/$(1).odb
+place-$(1): $(BUILD)/$(1)/place/$(1).odb
+picture-$(1): $(BUILD)/$(1)/place/$(1).png
+endef
+
+$(eval $(call level_rules,eca_slice,,,))
+$(eval $(call level_rules,eca_top,$(SLICE_VIEWS)/key $(SLICE_VIEWS)/eca_slice.lef $(SLICE_VIEWS)/eca_slice_slow.lib,\
+  SLICE_LEF=$(SLICE_VIEWS)/eca_slice.lef SLICE_LIB=$(SLICE_VIEWS)/eca_slice_slow.lib,$(SLICE_VIEWS)/eca_slice.lef))
+
+# slice views for the top, one corner a session
+$(SLICE_VIEWS)/key: $(BUILD)/eca_slice/place/eca_slice.odb FORCE
+	$(call write_key,$(BUILD)/eca_slice/place/key $(FLOW_LIB) flow/eca_slice/abstract.tcl)
+
+$(SLICE_VIEWS)/eca_slice.lef $(SLICE_VIEWS)/eca_slice_slow.lib $(SLICE_VIEWS)/eca_slice_typical.lib $(SLICE_VIEWS)/eca_slice_fast.lib &: $(SLICE_VIEWS)/key
+	$(call run_stage,eca_slice,views,CORNER=slow PREVIOUS_DB=$(BUILD)/eca_slice/place/eca_slice.odb SDC=$(SDC_eca_slice),abstract,-slow)
+	$(call run_stage,eca_slice,views,CORNER=typical PREVIOUS_DB=$(BUILD)/eca_slice/place/eca_slice.odb SDC=$(SDC_eca_slice),abstract,-typical)
+	$(call run_stage,eca_slice,views,CORNER=fast PREVIOUS_DB=$(BUILD)/eca_slice/place/eca_slice.odb SDC=$(SDC_eca_slice),abstract,-fast)
+
+views-eca_slice: $(SLICE_VIEWS)/eca_slice.lef $(SLICE_VIEWS)/eca_slice_slow.lib $(SLICE_VIEWS)/eca_slice_typical.lib $(SLICE_VIEWS)/eca_slice_fast.lib
+
+check-floorplan-eca_slice: $(BUILD)/eca_slice/place/eca_slice.odb
+	$(PYTHON) scripts/check_floorplan.py eca_slice \
+	  --floorplan $(BUILD)/eca_slice/floorplan/eca_slice.def --placed $(BUILD)/eca_slice/place/eca_slice.def
+
+check-floorplan-eca_top: $(BUILD)/eca_top/place/eca_top.odb
+	$(PYTHON) scripts/check_floorplan.py eca_top --lef $(SLICE_VIEWS)/eca_slice.lef \
+	  --floorplan $(BUILD)/eca_top/floorplan/eca_top.def --placed $(BUILD)/eca_top/place/eca_top.def
+
+check-floorplan: check-floorplan-eca_slice check-floorplan-eca_top
+
+# the check must reject a placement spoiled by the case's edits
+check-floorplan-bad: $(BUILD)/eca_slice/place/eca_slice.odb
+	@sed -f tests/cases/check_floorplan_bad.sed $(BUILD)/eca_slice/place/eca_slice.def > $(BUILD)/eca_slice/place/spoiled.def
+	@if $(PYTHON) scripts/check_floorplan.py eca_slice \
+	  --floorplan $(BUILD)/eca_slice/floorplan/eca_slice.def --placed $(BUILD)/eca_slice/place/spoiled.def; then \
+	  echo "check_floorplan passed a spoiled placement"; exit 1; \
+	fi; echo "check_floorplan rejected the spoiled placement"
+
+# the landing checks
+ci:
+	scripts/ci.sh
+
+.PHONY: ci
