@@ -1,0 +1,76 @@
+EQ_THREADS = 4
+EQ_WALL_S = 1800
+
+# the netlist under proof, the synthesized one unless the flow names another;
+# the partition stays a black box at the top, compared at its pins
+EQ_NETLIST_eca_slice ?= build/eca_slice/synth/eca_slice.v
+EQ_NETLIST_eca_top ?= build/eca_top/synth/eca_top.v
+
+EQ_COMMA := ,
+EQ_SPACE := $(subst ,, )
+
+EQ_CLOCKS_eca_slice = core_clk
+EQ_CLOCKS_eca_top = core_clk reg_clk
+EQ_BOXES_eca_top = --blackbox eca_slice
+
+# cells of a layout netlist that carry no logic, such as taps and fill
+EQ_IGNORED_CELLS_eca_slice ?=
+EQ_IGNORED_CELLS_eca_top ?=
+
+# The checker refuses inputs in its working folder and any path through a
+# link, and build/ is one, so it runs in the real folder with in/ below it.
+# Scan outputs are rewired by the flow, so they leave both designs; the
+# chains must already be stitched in a layout netlist. Where the reference
+# reports x values (arms that the RTL leaves open), an x may stand for
+# either value, as the reference writer asks.
+define equiv_rules
+build/$(1)/equiv/passed: $$(EQ_NETLIST_$(1)) build/$(1)/synth/$(1).v tools/equivalence.mk
+	rm -rf build/$(1)/equiv
+	mkdir -p build/$(1)/equiv/in
+	@echo "equivalence of $$(EQ_NETLIST_$(1)) with the RTL of $(1)"
+	@set -e; \
+	work=$$$$(realpath build/$(1)/equiv); \
+	gatesyn ref --top $(1) $$$$(sed 's/^/--lib /' build/$(1)/synth/libs.txt) $$(EQ_BOXES_$(1)) \
+	    --remove-port scan_out --findings $$$$work/in/ref.findings --threads $$(EQ_THREADS) \
+	    -o $$$$work/in/ref.v $$(SYNTH_SOURCES_$(1)) > $$$$work/ref.log 2>&1 \
+	    || { tail -5 $$$$work/ref.log; exit 1; }; \
+	perl -0777 -pe 's{(module\s+\w+\s*\()(.*?)(\);)}{my ($$$$a, $$$$h, $$$$c) = ($$$$1, $$$$2, $$$$3); $$$$h =~ s/\s*\bscan_out\b\s*,//; $$$$h =~ s/,\s*\bscan_out\b\s*$$$$//; "$$$$a$$$$h$$$$c"}se' \
+	    $$(EQ_NETLIST_$(1)) | sed -e 's/^\( *\)output\( .*\)\<scan_out;/\1wire\2scan_out;/' > $$$$work/in/net.v; \
+	if grep -q -E '^ *output.*\<scan_out;' $$$$work/in/net.v; then echo "scan_out is still a port of in/net.v"; exit 1; fi; \
+	cp -r build/$(1)/synth/stages $$$$work/in/stages; \
+	golden_x=free; \
+	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $$$$work/in/ref.findings; then golden_x=dont_care; fi; \
+	{ \
+	    echo "input_paths:"; \
+	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	    echo "verilog_design1_top: '$(1)'"; \
+	    echo "verilog_design2_top: '$(1)'"; \
+	    echo "liberty_files: [$$$$(sed "s/.*/'&'/" build/$(1)/synth/libs.txt | paste -sd, -)]"; \
+	    echo "mode: replace"; \
+	    echo "golden_x: $$$$golden_x"; \
+	    echo "coarse_cells: true"; \
+	    echo "clock: [$(subst $(EQ_SPACE),$(EQ_COMMA) ,$(foreach clock,$(EQ_CLOCKS_$(1)),'$(clock)'))]"; \
+	    $(if $(word 2,$(EQ_CLOCKS_$(1))),echo "control_rule: off";) \
+	    $(if $(EQ_IGNORED_CELLS_$(1)),echo "ignored_cells: [$(subst $(EQ_SPACE),$(EQ_COMMA) ,$(EQ_IGNORED_CELLS_$(1)))]";) \
+	    echo "constants: {scan_en: 0}"; \
+	    echo "hints: ['in/stages']"; \
+	    echo "threads: $$(EQ_THREADS)"; \
+	    echo "budget_wall_s: $$(EQ_WALL_S)"; \
+	} > $$$$work/job.yaml; \
+	cd $$$$work; \
+	status=0; \
+	eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$$$?; \
+	grep -E 'Verdict' eqcheck.log || tail -5 eqcheck.log; \
+	if [ $$$$status -ne 0 ]; then echo "equivalence of $(1) not proved (exit $$$$status)"; exit 1; fi
+	touch $$@
+
+equiv-$(1): build/$(1)/equiv/passed
+endef
+
+
+$(foreach level,eca_slice eca_top,$(eval $(call equiv_rules,$(level))))
+
+equiv: equiv-eca_slice equiv-eca_top
+
+.PHONY: equiv equiv-eca_slice equiv-eca_top
