@@ -14,7 +14,11 @@ foreach control {"Nets/Power" "Nets/Ground" "Layers/M8" "Layers/M9" "Layers/V7" 
   lappend options -display_option [list $control false]
 }
 
-# the longer side gets 1600 pixels
+# the longer side gets 1600 pixels unless asked otherwise
+set size 1600
+if {[info exists ::env(PICTURE_SIZE)]} {
+  set size $::env(PICTURE_SIZE)
+}
 set die [[ord::get_db_block] getDieArea]
-set width [expr {[$die dx] >= [$die dy] ? 1600 : int(1600.0 * [$die dx] / [$die dy])}]
+set width [expr {[$die dx] >= [$die dy] ? $size : int(double($size) * [$die dx] / [$die dy])}]
 save_image -width $width {*}$options $::env(PICTURE)
