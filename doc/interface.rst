@@ -388,7 +388,9 @@ release order, one beat a cycle while ``bk_ready`` is high. The order of the
 beats of one primitive is free. A slot is read once.
 
 ``bk_valid`` with its beat stays high and stable until the edge at which
-``bk_ready`` is high. ``bk_data`` holds the formatted pixels, pixel *k* in
+``bk_ready`` is high. While ``bk_valid`` is low the beat's fields are
+undefined, and so are ``res_grant_wave`` while ``res_grant`` is low and
+``csr_rdata`` while ``csr_ack`` is low. ``bk_data`` holds the formatted pixels, pixel *k* in
 bits 64k+63 to 64k. ``bk_slot`` names the slot, ``bk_target``, ``bk_quad``
 and ``bk_mask`` are the beat's (the mask after the orientation swap).
 

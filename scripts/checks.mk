@@ -1,0 +1,142 @@
+include tools/xcheck.mk
+
+BUILD ?= build
+PYTHON ?= python3
+CHECK_PYTHON = PYTHONDONTWRITEBYTECODE=1 $(PYTHON)
+CHECKS_DIR := $(BUILD)/checks
+
+# the placed databases now, the final ones once the flow reaches them
+CHECK_STAGE ?= place
+CHECK_DEF_eca_slice ?= $(BUILD)/eca_slice/$(CHECK_STAGE)/eca_slice.def
+CHECK_DEF_eca_top ?= $(BUILD)/eca_top/$(CHECK_STAGE)/eca_top.def
+CHECK_NETLIST_eca_slice ?= $(BUILD)/eca_slice/$(CHECK_STAGE)/eca_slice.v
+CHECK_NETLIST_eca_top ?= $(BUILD)/eca_top/$(CHECK_STAGE)/eca_top.v
+CHECK_FLOORPLAN_DEF ?= $(BUILD)/eca_slice/floorplan/eca_slice.def
+CHECK_SLICE_LEF ?= $(BUILD)/eca_slice/views/eca_slice.lef
+CHECK_REPORT_eca_slice ?= $(BUILD)/signoff/eca_slice/report.json
+CHECK_REPORT_eca_top ?= $(BUILD)/signoff/eca_top/report.json
+
+CHECK_LEF_eca_slice =
+CHECK_LEF_eca_top = --lef $(CHECK_SLICE_LEF)
+SCAN_CHAINS_eca_slice = 0,1,2,3
+SCAN_CHAINS_eca_top = 32,33,34
+SCAN_BOX_eca_slice =
+SCAN_BOX_eca_top = --box $(CHECK_NETLIST_eca_slice)
+SCAN_MODELS_eca_slice = sim/fakeregfile_128x64.sv
+SCAN_MODELS_eca_top =
+
+XSTATE_FILES = $(SIM_RTL_FILES) tb/eca_xcheck_tb.sv
+BAD_DIR := $(CHECKS_DIR)/bad
+
+.PHONY: checks checks-bad check-slvt check-scan check-utilization check-channels check-ir-sum \
+  check-cell-count check-xstate $(foreach level,eca_slice eca_top,check-slvt-$(level) check-scan-$(level)) \
+  check-slvt-bad check-utilization-bad check-channels-bad check-ir-sum-bad check-cell-count-bad \
+  check-xstate-bad check-scan-bad
+
+define level_checks
+check-slvt-$(1):
+	@$$(CHECK_PYTHON) scripts/check_slvt_share.py $(1) $$(CHECK_DEF_$(1)) $$(CHECK_LEF_$(1))
+
+check-scan-$(1):
+	@$$(call scan_command,$(1),$$(CHECKS_DIR)/scan/$(1),$$(CHECK_NETLIST_$(1)))
+endef
+
+$(foreach level,eca_slice eca_top,$(eval $(call level_checks,$(level))))
+
+# a bad input must end in the check's own FAIL line, not in a crash
+define expect_fail
+	@mkdir -p $(BAD_DIR)
+	@if $(1) > $(BAD_DIR)/$(2).log 2>&1; then cat $(BAD_DIR)/$(2).log; echo "$(2) passed a bad input"; exit 1; fi
+	@grep -q '^FAIL $(3)' $(BAD_DIR)/$(2).log || { cat $(BAD_DIR)/$(2).log; echo "$(2) stopped without its FAIL line"; exit 1; }
+	@grep '^FAIL' $(BAD_DIR)/$(2).log
+	@echo "$(2) rejected the bad input"
+endef
+
+# slvt share
+check-slvt: check-slvt-eca_slice check-slvt-eca_top
+
+check-slvt-bad:
+	@mkdir -p $(BAD_DIR)
+	@sed -f tests/cases/slvt_share_bad.sed $(CHECK_DEF_eca_slice) > $(BAD_DIR)/slvt_share.def
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_slvt_share.py eca_slice $(BAD_DIR)/slvt_share.def,check-slvt,slvt share)
+
+# starting utilization of the slice
+check-utilization:
+	@$(CHECK_PYTHON) scripts/check_start_utilization.py $(CHECK_FLOORPLAN_DEF)
+
+check-utilization-bad:
+	@mkdir -p $(BAD_DIR)
+	@sed -f tests/cases/start_utilization_bad.sed $(CHECK_FLOORPLAN_DEF) > $(BAD_DIR)/start_utilization.def
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_start_utilization.py $(BAD_DIR)/start_utilization.def,check-utilization,starting utilization)
+
+# channels between the slices
+check-channels:
+	@$(CHECK_PYTHON) scripts/check_channels.py $(CHECK_DEF_eca_top) --slice-lef $(CHECK_SLICE_LEF)
+
+check-channels-bad:
+	@mkdir -p $(BAD_DIR)
+	@sed -f tests/cases/channels_bad.sed $(CHECK_DEF_eca_top) > $(BAD_DIR)/channels.def
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_channels.py $(BAD_DIR)/channels.def --slice-lef $(CHECK_SLICE_LEF),check-channels,channel width)
+
+# static ir drop of both levels added up
+check-ir-sum:
+	@$(CHECK_PYTHON) scripts/check_ir_sum.py --slice-report $(CHECK_REPORT_eca_slice) --top-report $(CHECK_REPORT_eca_top)
+
+check-ir-sum-bad:
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_ir_sum.py --slice-report tests/cases/ir_sum_over/eca_slice.json \
+	  --top-report tests/cases/ir_sum_over/eca_top.json,check-ir-sum,ir drop sum)
+
+# placed cells of the whole design
+check-cell-count:
+	@$(CHECK_PYTHON) scripts/check_cell_count.py --slice-def $(CHECK_DEF_eca_slice) --top-def $(CHECK_DEF_eca_top) \
+	  --slice-lef $(CHECK_SLICE_LEF)
+
+check-cell-count-bad:
+	@mkdir -p $(BAD_DIR)
+	@sed -f tests/cases/cell_count_bad.sed $(CHECK_DEF_eca_slice) > $(BAD_DIR)/cell_count.def
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_cell_count.py --slice-def $(BAD_DIR)/cell_count.def \
+	  --top-def $(CHECK_DEF_eca_top) --slice-lef $(CHECK_SLICE_LEF),check-cell-count,placed cell count)
+
+# no unknown control output after reset, four-state on the RTL
+xstate_command = test -n "$(SIM_RTL_FILES)" || { echo "FAIL x after reset eca_top: no RTL file list"; exit 1; }; \
+	rm -rf $(1) && mkdir -p $(1) && printf '%s\n' $(abspath $(2)) > $(1)/files.f && \
+	status=0 && { $(call xcheck_sim,$(1),eca_xcheck_tb) || status=$$?; } && \
+	{ grep '^XCHECK unknown' $(1)/sim.log | sed 's/^/  /'; true; } && \
+	figures=$$(sed -n 's/^XCHECK \([0-9]* samples.*\)/\1/p' $(1)/sim.log) && \
+	if [ $$status -eq 0 ] && grep -q '^XCHECK PASS' $(1)/sim.log && ! grep -q 'XCHECK FAIL' $(1)/sim.log; then \
+	  echo "PASS x after reset eca_top: $$figures"; \
+	else \
+	  grep -v '^XCHECK' $(1)/sim.log | tail -5; echo "FAIL x after reset eca_top: $${figures:-no summary}, exit $$status"; exit 1; \
+	fi
+
+check-xstate:
+	@$(call xstate_command,$(CHECKS_DIR)/xstate,$(XSTATE_FILES))
+
+check-xstate-bad: tests/cases/xstate_undriven.sed rtl/top/eca_top.sv
+	@mkdir -p $(BAD_DIR)/xstate-rtl
+	@sed -f $< rtl/top/eca_top.sv > $(BAD_DIR)/xstate-rtl/eca_top.sv
+	@! cmp -s rtl/top/eca_top.sv $(BAD_DIR)/xstate-rtl/eca_top.sv || { echo "the edit left eca_top.sv as it was"; exit 1; }
+	$(call expect_fail,( $(call xstate_command,$(BAD_DIR)/xstate,$(patsubst rtl/top/eca_top.sv,$(BAD_DIR)/xstate-rtl/eca_top.sv,$(XSTATE_FILES))) ),check-xstate,x after reset)
+	@grep -q 'XCHECK unknown res_grant_err' $(BAD_DIR)/check-xstate.log || { echo "check-xstate missed the undriven res_grant_err"; exit 1; }
+
+# scan shift through every chain of a level
+scan_command = rm -rf $(2) && \
+	$(CHECK_PYTHON) scripts/check_scan_shift.py prepare $(1) --out $(2) --netlist $(3) --chains $(SCAN_CHAINS_$(1)) $(SCAN_BOX_$(1)) $(4) && \
+	$(CHECK_PYTHON) scripts/cell_models.py $(3) --defined eca_slice --defined fakeregfile_128x64 --out $(2)/cells.v && \
+	printf '%s\n' $(abspath $(2)/cells.v $(2)/box.v $(SCAN_MODELS_$(1)) $(3) $(2)/bench.sv) > $(2)/files.f && \
+	{ $(call xcheck_sim,$(2),scan_shift_tb) || { tail -20 $(2)/sim.log; echo "FAIL scan shift $(1): the simulation stopped"; exit 1; }; } && \
+	$(CHECK_PYTHON) scripts/check_scan_shift.py judge $(1) --out $(2)
+
+check-scan: check-scan-eca_slice check-scan-eca_top
+
+# the chains expected are the intact netlist's, so the cut shows in simulation
+check-scan-bad: tests/cases/scan_cut.sed
+	@mkdir -p $(BAD_DIR)
+	@sed -f $< $(CHECK_NETLIST_eca_slice) > $(BAD_DIR)/scan_cut.v
+	@! cmp -s $(CHECK_NETLIST_eca_slice) $(BAD_DIR)/scan_cut.v || { echo "the edit left the netlist as it was"; exit 1; }
+	$(call expect_fail,( $(call scan_command,eca_slice,$(BAD_DIR)/scan,$(BAD_DIR)/scan_cut.v,--reference $(CHECK_NETLIST_eca_slice)) ),check-scan,scan shift)
+
+checks: check-slvt check-utilization check-channels check-ir-sum check-cell-count check-xstate check-scan
+
+checks-bad: check-slvt-bad check-utilization-bad check-channels-bad check-ir-sum-bad check-cell-count-bad \
+  check-xstate-bad check-scan-bad
