@@ -18,10 +18,18 @@ NETLIST_eca_top ?= build/eca_top/synth/eca_top.v
 SDC_eca_slice ?= constraints/eca_slice_func.sdc
 SDC_eca_top ?= constraints/eca_top_func.sdc
 
-FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl)) tools/pnr.mk
-SLICE_VIEWS := $(BUILD)/eca_slice/views
+FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl)) tools/pnr.mk $(PNR_OPTIONS)
+SLICE := $(BUILD)/eca_slice
+PLACED_VIEWS := $(SLICE)/views-placed
+ROUTED_VIEWS := $(SLICE)/views
+# the top takes the routed slice's views; SLICE_VIEWS=$(PLACED_VIEWS) lets it start from the placed slice
+SLICE_VIEWS ?= $(ROUTED_VIEWS)
+VIEW_CORNERS := slow typical fast
+PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: FORCE views-eca_slice check-floorplan check-floorplan-bad $(foreach level,eca_slice eca_top,$(addsuffix -$(level),floorplan pdn place picture check-floorplan))
+.PHONY: FORCE views-eca_slice placed-views-eca_slice check-floorplan check-floorplan-bad \
+  $(foreach level,eca_slice eca_top,$(addsuffix -$(level),floorplan pdn place picture check-floorplan)) \
+  $(addsuffix -eca_slice,cts route final gds)
 
 FORCE:
 
@@ -76,16 +84,66 @@ $(eval $(call level_rules,eca_slice,,,))
 $(eval $(call level_rules,eca_top,$(SLICE_VIEWS)/key $(SLICE_VIEWS)/eca_slice.lef $(SLICE_VIEWS)/eca_slice_slow.lib,\
   SLICE_LEF=$(SLICE_VIEWS)/eca_slice.lef SLICE_LIB=$(SLICE_VIEWS)/eca_slice_slow.lib,$(SLICE_VIEWS)/eca_slice.lef))
 
-# slice views for the top, one corner a session
-$(SLICE_VIEWS)/key: $(BUILD)/eca_slice/place/eca_slice.odb FORCE
-	$(call write_key,$(BUILD)/eca_slice/place/key $(FLOW_LIB) flow/eca_slice/abstract.tcl)
+# slice back end: each stage starts from the last one's database
+$(SLICE)/cts/key: $(SLICE)/place/eca_slice.odb FORCE
+	$(call write_key,$(SLICE)/place/key $(FLOW_LIB) flow/eca_slice/setup.tcl flow/eca_slice/cts.tcl)
 
-$(SLICE_VIEWS)/eca_slice.lef $(SLICE_VIEWS)/eca_slice_slow.lib $(SLICE_VIEWS)/eca_slice_typical.lib $(SLICE_VIEWS)/eca_slice_fast.lib &: $(SLICE_VIEWS)/key
-	$(call run_stage,eca_slice,views,CORNER=slow PREVIOUS_DB=$(BUILD)/eca_slice/place/eca_slice.odb SDC=$(SDC_eca_slice),abstract,-slow)
-	$(call run_stage,eca_slice,views,CORNER=typical PREVIOUS_DB=$(BUILD)/eca_slice/place/eca_slice.odb SDC=$(SDC_eca_slice),abstract,-typical)
-	$(call run_stage,eca_slice,views,CORNER=fast PREVIOUS_DB=$(BUILD)/eca_slice/place/eca_slice.odb SDC=$(SDC_eca_slice),abstract,-fast)
+$(SLICE)/cts/eca_slice.odb: $(SLICE)/cts/key
+	$(call run_stage,eca_slice,cts,PREVIOUS_DB=$(SLICE)/place/eca_slice.odb SDC=$(SDC_eca_slice),cts)
 
-views-eca_slice: $(SLICE_VIEWS)/eca_slice.lef $(SLICE_VIEWS)/eca_slice_slow.lib $(SLICE_VIEWS)/eca_slice_typical.lib $(SLICE_VIEWS)/eca_slice_fast.lib
+$(SLICE)/route/key: $(SLICE)/cts/eca_slice.odb FORCE
+	$(call write_key,$(SLICE)/cts/key $(FLOW_LIB) flow/eca_slice/setup.tcl flow/eca_slice/route.tcl)
+
+$(SLICE)/route/eca_slice.odb: $(SLICE)/route/key
+	$(call run_stage,eca_slice,route,PREVIOUS_DB=$(SLICE)/cts/eca_slice.odb SDC=$(SDC_eca_slice),route)
+
+$(SLICE)/final/key: $(SLICE)/route/eca_slice.odb FORCE
+	$(call write_key,$(SLICE)/route/key $(FLOW_LIB) flow/eca_slice/setup.tcl flow/eca_slice/final.tcl)
+
+$(SLICE)/final/eca_slice.odb: $(SLICE)/final/key
+	$(call run_stage,eca_slice,final,PREVIOUS_DB=$(SLICE)/route/eca_slice.odb SDC=$(SDC_eca_slice),final)
+
+$(SLICE)/final/eca_slice.def $(SLICE)/final/eca_slice.v $(foreach corner,$(VIEW_CORNERS),$(SLICE)/final/eca_slice_$(corner).spef): $(SLICE)/final/eca_slice.odb ;
+
+# the SRAM has no layout of its own and stays an empty cell
+$(SLICE)/final/eca_slice.gds: $(SLICE)/final/eca_slice.def flow/lib/stream_gds.py
+	@echo "eca_slice gds"
+	@$(PYTHON) flow/lib/stream_gds.py --def $< --top eca_slice --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,R L SL,--lef $(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(PLATFORM)/lef/fakeregfile_128x64.lef --allow-empty 'fakeregfile_128x64' --out $(SLICE)/final/partial.gds \
+	  > $(SLICE)/final/stream.log 2>&1 || { tail -20 $(SLICE)/final/stream.log; exit 1; }
+	@mv $(SLICE)/final/partial.gds $@
+
+cts-eca_slice: $(SLICE)/cts/eca_slice.odb
+route-eca_slice: $(SLICE)/route/eca_slice.odb
+final-eca_slice: $(SLICE)/final/eca_slice.odb $(SLICE)/final/eca_slice.gds
+gds-eca_slice: $(SLICE)/final/eca_slice.gds
+
+# slice views for the top, one corner a session, from the routed or the placed slice
+routed_view = $(call run_stage,eca_slice,views,CORNER=$(1) PREVIOUS_DB=$(SLICE)/final/eca_slice.odb \
+  SPEF=$(SLICE)/final/eca_slice_$(1).spef SDC=$(SDC_eca_slice),abstract,-$(1))
+placed_view = $(call run_stage,eca_slice,views-placed,CORNER=$(1) PREVIOUS_DB=$(SLICE)/place/eca_slice.odb \
+  SDC=$(SDC_eca_slice),abstract,-$(1))
+
+$(ROUTED_VIEWS)/key: $(SLICE)/final/eca_slice.odb FORCE
+	$(call write_key,$(SLICE)/final/key $(FLOW_LIB) flow/eca_slice/abstract.tcl)
+
+$(ROUTED_VIEWS)/eca_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/eca_slice_$(corner).lib) &: $(ROUTED_VIEWS)/key
+	$(call routed_view,slow)
+	$(call routed_view,typical)
+	$(call routed_view,fast)
+
+$(PLACED_VIEWS)/key: $(SLICE)/place/eca_slice.odb FORCE
+	$(call write_key,$(SLICE)/place/key $(FLOW_LIB) flow/eca_slice/abstract.tcl)
+
+$(PLACED_VIEWS)/eca_slice.lef $(foreach corner,$(VIEW_CORNERS),$(PLACED_VIEWS)/eca_slice_$(corner).lib) &: $(PLACED_VIEWS)/key
+	$(call placed_view,slow)
+	$(call placed_view,typical)
+	$(call placed_view,fast)
+
+views-eca_slice: $(ROUTED_VIEWS)/eca_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ROUTED_VIEWS)/eca_slice_$(corner).lib)
+placed-views-eca_slice: $(PLACED_VIEWS)/eca_slice.lef $(foreach corner,$(VIEW_CORNERS),$(PLACED_VIEWS)/eca_slice_$(corner).lib)
 
 check-floorplan-eca_slice: $(BUILD)/eca_slice/place/eca_slice.odb
 	$(PYTHON) scripts/check_floorplan.py eca_slice \
@@ -110,3 +168,4 @@ ci:
 	scripts/ci.sh
 
 .PHONY: ci
+-include flow/eca_top/stages.mk

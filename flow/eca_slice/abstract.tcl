@@ -5,8 +5,17 @@ source [file dirname [file normalize [info script]]]/setup.tcl
 set ::writing_views 1
 set corner $::env(CORNER)
 
+# views of the routed slice take its tree and extracted wires, those of the placed one
+# ideal clocks and estimates
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+}
 open_stage $corner
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name eca_slice_$corner $stage_dir/eca_slice_$corner.lib
 
 if {$corner eq "slow"} {

@@ -17,10 +17,13 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# the SRAM supply runs on M4 across the macro
+# the SRAM supply runs on M4 across the macro; the core's M5 straps cross it only
+# once or twice, so it gets M5 straps of its own, clear of its pin edge
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
-  -orient $macro_orientations -halo [list $sram_halo_x $sram_halo_y $sram_halo_x $sram_halo_y]
+  -orient $macro_orientations -halo 0
+add_pdn_stripe -grid sram -layer M5 {*}[dict_options $sram_m5_strap]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -13,6 +13,8 @@ stitch_scan_chains $scan_chains $async_ports
 check_constraints_complete
 global_placement -incremental -timing_driven -density $place_density
 
+# a buffer at every port that switches; repairs leave them in place
+buffer_ports -buffer_cell $port_buffer
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -14,8 +14,31 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set sram_m5_strap {width 0.216 spacing 0.324 pitch 1.08 offset 1.2 number_of_straps 6}
 
 # placement
 set signal_layers M2-M6
 set clock_layers M4-M6
 set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_skew_limit 60
+set sram_clock_pins {rclk wclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_R
+# clock gates keep the tree's one threshold voltage
+set clock_gate_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
+set scan_enable_fanout 64
+set setup_margin 10
+set hold_margin 10
+set slvt_limit 0.35
+
+# routing
+set route_adjustment 0.25
+set route_setup_floor -20
+set route_iterations 64
+# the filler beside a cell must have its implant, so each flavour is given
+set fill_cells [kit_cells {FILLER FILLERxp5}]
+set decap_cells [kit_cells {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1}]

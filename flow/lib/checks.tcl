@@ -3,10 +3,11 @@ proc fail {message} {
   error $message
 }
 
-# any warning while reading means a constraint that matched nothing or was dropped
+# any warning while reading means a constraint that matched nothing or was dropped;
+# STA-1122 is the fast library's extra XOR arcs, met when reading builds the timing graph
 proc read_constraints {sdc} {
   tee -variable text [list read_sdc $sdc]
-  set problems [regexp -all -inline -line {^.*(?:Warning|WARNING|Error|ERROR).*$} $text]
+  set problems [regexp -all -inline -line {^(?!.*STA-1122).*(?:Warning|WARNING|Error|ERROR).*$} $text]
   if {[llength $problems] > 0} {
     fail "[llength $problems] constraints in $sdc did not apply, first: [join [lrange $problems 0 4] {; }]"
   }

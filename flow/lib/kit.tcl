@@ -41,6 +41,27 @@ proc read_kit_libs {corner} {
   }
 }
 
+# several corners in one session, for repair and reports; views take one corner each
+proc read_kit_corners {corners} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [kit_liberty_files $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc kit_cells {names} {
+  global vt_list
+  set cells {}
+  foreach name $names {
+    foreach vt $vt_list {
+      lappend cells ${name}_ASAP7_75t_$vt
+    }
+  }
+  return $cells
+}
+
 # DFFHQx4 has no scan twin, and the x1p and xp cells crowd the pins
 proc set_kit_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFLQN*}

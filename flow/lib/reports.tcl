@@ -10,7 +10,7 @@ proc write_placement_summary {} {
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match TAPCELL* [$master getName]]} {
+    } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
       incr cells
       set cell_area [expr {$cell_area + $area}]
       if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
@@ -36,4 +36,46 @@ proc write_placement_summary {} {
     puts "summary: $key $value"
   }
   close $handle
+}
+
+proc report_corner_slacks {corners} {
+  global stage_dir
+  set handle [open $stage_dir/corners.txt w]
+  foreach corner $corners {
+    foreach {side check} {max setup min hold} {
+      set worst [worst_slack -corner $corner -$side]
+      set total [total_negative_slack -corner $corner -$side]
+      set line [format "%-5s %-5s wns %8.1f tns %10.1f" $corner $check $worst $total]
+      puts $handle $line
+      puts "slack: $line"
+    }
+  }
+  close $handle
+}
+
+proc check_slvt_share {limit} {
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+      incr cells
+      if {$vt eq "SL"} {
+        incr slvt
+      }
+    }
+  }
+  set share [expr {double($slvt) / $cells}]
+  puts [format "cells: SLVT %d of %d (%.1f%%)" $slvt $cells [expr {100 * $share}]]
+  if {$share > $limit} {
+    fail [format "SLVT share %.3f is over %.2f" $share $limit]
+  }
+}
+
+proc report_tree_by_corner {corners} {
+  foreach corner $corners {
+    puts "corner $corner"
+    report_clock_latency -corner $corner -digits 1
+    report_clock_skew -corner $corner -digits 1
+  }
 }

@@ -333,3 +333,55 @@ proc stitch_scan_chains {chains async_ports} {
   }
   check_all_flops_chained $chained
 }
+
+proc port_tree {port} {
+  set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  set cells {}
+  set nets {}
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+          lappend cells $inst
+          foreach other [$inst getITerms] {
+            if {[$other isOutputSignal]} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  return [list $cells $nets]
+}
+
+# timing repair sees a constant on the scan enable and would take its buffers out
+proc keep_port_tree {port} {
+  lassign [port_tree $port] cells nets
+  foreach inst $cells {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+  puts "$port: [llength $cells] buffers kept"
+}
+
+proc check_port_tree {port limit} {
+  lassign [port_tree $port] cells nets
+  set widest 0
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  puts "$port: [llength $cells] buffers, at most $widest loads on a net"
+  if {$widest > $limit} {
+    fail "$port drives $widest loads from one net, over $limit"
+  }
+}

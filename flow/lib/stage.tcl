@@ -3,14 +3,42 @@ source $flow_dir/lib/kit.tcl
 source $flow_dir/lib/checks.tcl
 source $flow_dir/lib/outline.tcl
 
+# the router's own options, asked for by purpose; its make include names a file
+# that gives them, and OpenROAD runs without
+proc tree_skew_options {max_skew} {
+  return {}
+}
+
+proc case_port_repair_options {} {
+  return {}
+}
+
+if {[info exists ::env(PNR_OPTIONS)]} {
+  source $::env(PNR_OPTIONS)
+}
+
 set level $::env(LEVEL)
 set stage_dir $::env(STAGE_DIR)
 file mkdir $stage_dir
 
-proc open_stage {corner} {
-  read_kit_libs $corner
-  if {[info exists ::env(SLICE_LIB)]} {
-    read_liberty $::env(SLICE_LIB)
+# one corner, or a list of corners read side by side; with a list, a block's view
+# comes from SLICE_LIB_<CORNER> for each corner
+proc open_stage {corners} {
+  if {[llength $corners] == 1} {
+    read_kit_libs $corners
+    if {[info exists ::env(SLICE_LIB)]} {
+      read_liberty $::env(SLICE_LIB)
+    }
+  } else {
+    read_kit_corners $corners
+    foreach corner $corners {
+      set variable SLICE_LIB_[string toupper $corner]
+      if {[info exists ::env($variable)]} {
+        read_liberty -corner $corner $::env($variable)
+      } elseif {[info exists ::env(SLICE_LIB)]} {
+        fail "SLICE_LIB names one corner, and $variable is missing"
+      }
+    }
   }
   read_db $::env(PREVIOUS_DB)
   read_constraints $::env(SDC)
