@@ -2,4 +2,5 @@
 # pictures and writes an .odb that OpenROAD can't read, so layouts leave it as DEF
 PNR := laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null)
-PNR_RUN = $(PNR) -exit -no_splash -threads $(THREADS)
+PNR_OPTIONS := tools/pnr_options.tcl
+PNR_RUN = PNR_OPTIONS=$(PNR_OPTIONS) $(PNR) -exit -no_splash -threads $(THREADS)
