@@ -39,7 +39,7 @@
     "inc": [],
     "data": [],
     "instance": "dut.g_slice[0].u_slice",
-    "plusargs": ["+test=workload", "+test=grant", "+test=credit", "+test=core_reset", "+test=reg_reset", "+test=errors", "+test=registers", "+test=stall", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=grant", "+test=credit", "+test=core_reset", "+test=reg_reset", "+test=errors", "+test=registers", "+test=stall", "+test=slots", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/eca_model.sv",

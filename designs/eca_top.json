@@ -36,7 +36,7 @@
     "files": ["model/eca_model.sv", "tb/eca_tb_pkg.sv", "tb/eca_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=grant", "+test=credit", "+test=core_reset", "+test=reg_reset", "+test=errors", "+test=registers", "+test=stall", "+test=random +seed=1", "+test=random +seed=2"]
+    "plusargs": ["+test=workload", "+test=grant", "+test=credit", "+test=core_reset", "+test=reg_reset", "+test=errors", "+test=registers", "+test=stall", "+test=slots", "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/eca_model.sv",

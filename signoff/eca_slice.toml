@@ -79,3 +79,9 @@ output_ns = [0.0, 0.675]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# defensive arm
+[[coverage.exclude]]
+module = "eca_tag_count"
+text = ["rsv_addend = |(rsv_hit & take)"]
+reason = "A grant meets a kept beat of its own tag only if the tag was granted again before all its earlier beats were taken. The tracker frees an entry only after every landing of it, and a core reset clears these counts together with the tracker, so no input reaches this arm."
