@@ -18,7 +18,7 @@ SIM_RTL_FILES := rtl/pkg/eca_pkg.sv \
 SIM_BENCH_FILES := model/eca_model.sv tb/eca_tb_pkg.sv tb/eca_tb.sv
 
 # one entry per run: test name, then seed after a dot
-BENCH_RUNS ?= workload.1 grant.1 credit.1 core_reset.1 reg_reset.1 errors.1 registers.1 stall.1 random.1 random.2
+BENCH_RUNS ?= workload.1 grant.1 credit.1 core_reset.1 reg_reset.1 errors.1 registers.1 stall.1 slots.1 random.1 random.2
 
 
 # last line BENCH PASS (after the simulator's own trailer) and no BENCH FAIL
