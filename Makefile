@@ -9,6 +9,7 @@ EQ_IGNORED_CELLS_eca_slice = TAPCELL_ASAP7_75t_R
 EQ_IGNORED_CELLS_eca_top = TAPCELL_ASAP7_75t_R
 
 -include tools/synth.mk tools/sim.mk tools/equivalence.mk tools/tools.mk
+include scripts/checks.mk
 include tools/pnr.mk
 
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
