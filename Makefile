@@ -1,4 +1,6 @@
 THREADS := 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 BUILD ?= build
 PYTHON ?= python3
 
@@ -10,6 +12,7 @@ EQ_IGNORED_CELLS_eca_top = TAPCELL_ASAP7_75t_R
 
 -include tools/synth.mk tools/sim.mk tools/equivalence.mk tools/tools.mk
 include scripts/checks.mk
+include model/model.mk
 include tools/pnr.mk
 
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
