@@ -231,7 +231,9 @@ Older beats after a core reset
   although the rule was kept. The reservation path must therefore keep
   at least as many register stages as the export path in front of the
   allocate stage, and the request register is loaded for every reservation,
-  also when the queue is empty.
+  also when the queue is empty. The RTL checks a beat against its tag's
+  count at the slice's input register, two edges before the model's allocate
+  stage, so the rule holds there with two edges to spare.
 
 Backends across a core reset
   When a backend keeps a sent slot through a core reset
@@ -282,36 +284,40 @@ Testbench cases
 ---------------
 
 Each case below reproduces a counterexample or a boundary that the models
-reached. Slices are named by index, and every case ends with a check that all
-free counts return to ``SLOTS`` when idle.
+reached, as a directed step of the testbench run given in the last column.
+Slices are named by index, and every case ends with a check that all free
+counts return to ``SLOTS`` when idle. Where two events must meet in one cycle
+inside the block (M6, M7 and M8), the step sweeps their distance at the pins
+over several cycles, so that the case is reached for any latency within that
+range.
 
-=====  ===========================================================  ====================================================
-Case   Stimulus                                                     Expected
-=====  ===========================================================  ====================================================
-M1     Core reset while a granted wave still has beats to send.     The older beat is dropped (``drop_valid``, error
+=====  ===========================================================  ====================================================  ==============
+Case   Stimulus                                                     Expected                                              Run
+=====  ===========================================================  ====================================================  ==============
+M1     Core reset while a granted wave still has beats to send.     The older beat is dropped (``drop_valid``, error      ``core_reset``
        The last older beat is sent in the cycle before the first    register), the new wave's beats land and reach the
        reservation after the reset, whose tag equals the older      backend in order.
        wave's tag and which targets the same slice.
-M2     Core reset while a backend holds sent slots. The backend     No slot is sent to a backend that still holds it.
+M2     Core reset while a backend holds sent slots. The backend     No slot is sent to a backend that still holds it.     ``core_reset``
        model is reset with the core.
-M3     A zero count, an empty mask and a count above ``SLOTS``,     Each is answered with ``res_grant_err``, its entry
+M3     A zero count, an empty mask and a count above ``SLOTS``,     Each is answered with ``res_grant_err``, its entry    ``errors``
        each followed by a legal reservation.                        is released in order and the next grant's beats
                                                                     are read out.
-M4     A wrong sequence with the same tag as the expected one,      ``res_grant_err``, nothing changes, the expected one
+M4     A wrong sequence with the same tag as the expected one,      ``res_grant_err``, nothing changes, the expected one  ``errors``
        then the expected sequence.                                  is granted.
-M5     First reservation after a core reset with any sequence.      It sets the expected sequence and the release head.
-M6     One-slot primitives released in consecutive cycles in one    Every beat is read out once, in release order.
+M5     First reservation after a core reset with any sequence.      It sets the expected sequence and the release head.   ``core_reset``
+M6     One-slot primitives released in consecutive cycles in one    Every beat is read out once, in release order.        ``slots``
        slice, backend ready.
-M7     One free slot left in a slice. A beat reaches the allocate   The beat takes the last slot, the credited slot
+M7     One free slot left in a slice. A beat reaches the allocate   The beat takes the last slot, the credited slot       ``slots``
        stage in the cycle after a credit was sampled at the pins.   becomes the head of the free list.
-M8     A grant on a slice in the cycle in which that slice's        Free count changes by one minus the granted count.
+M8     A grant on a slice in the cycle in which that slice's        Free count changes by one minus the granted count.    ``grant``
        ``free_inc`` reaches the top.
-M9     A reservation waits for the last slot of slice 0 and of      ``res_grant`` on E0 + 4, within E0 + 5.
+M9     A reservation waits for the last slot of slice 0 and of      ``res_grant`` on E0 + 4, within E0 + 5.               ``credit``
        slice 7. A credit for that slot is sampled on E0.
-M10    The backend takes a beat and returns its credit at the next  The credit is accepted and the slot is freed.
+M10    The backend takes a beat and returns its credit at the next  The credit is accepted and the slot is freed.         ``credit``
        edge.
-M11    ``bk_ready`` low while beats fill the output and skid        No beat lost or repeated, one beat per cycle after.
+M11    ``bk_ready`` low while beats fill the output and skid        No beat lost or repeated, one beat per cycle after.   ``stall``
        registers and the SRAM read data, then high.
-M12    One backend stalled across more than 64 releases, tags       Every beat at that backend in release order.
+M12    One backend stalled across more than 64 releases, tags       Every beat at that backend in release order.          ``stall``
        wrapping.
-=====  ===========================================================  ====================================================
+=====  ===========================================================  ====================================================  ==============
