@@ -91,8 +91,10 @@ Lines from the sign-off report (``signoff run signoff/eca_slice.toml``):
     FAIL  record       runs/signoff.csv has no row for eca_slice
 
 Every other check passed, or had nothing to judge (antenna: ASAP7 has no
-rules; frozen, rebuilt, levels, goals, faults: nothing listed). The record
-row is written by a run with ``--record`` once the slice is final.
+rules; frozen, rebuilt, levels, goals, faults: nothing listed). A second
+whole run with ``--record`` at commit c039fff wrote the figures to
+``runs/signoff.csv`` and ended in ``SIGNOFF PASS eca_slice: 27 passed``. Its
+report lines are in ``r02_slice_signoff.txt``.
 
 Not checked
 -----------
