@@ -173,3 +173,15 @@ ci:
 
 .PHONY: ci
 -include flow/eca_top/stages.mk
+
+# every level from its sources to GDS, the sign-off command on each, then the
+# project's own checks on the final layouts; every part runs, and any failure
+# fails the target
+signoff: final-eca_slice views-eca_slice final-eca_top
+	@status=0; \
+	signoff run signoff/eca_slice.toml || status=1; \
+	signoff run signoff/eca_top.toml || status=1; \
+	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
+	exit $$status
+
+.PHONY: signoff
