@@ -20,6 +20,9 @@ def ir_drop(path, name):
     if not check or check.get("status") not in ("pass", "fail"):
         raise ValueError(f"{path} has no ir result (status {check and check.get('status')})")
     figure = check.get("figures", {}).get("ir_drop_pct", report.get("figures", {}).get("ir_drop_pct"))
+    # a figure is an object that holds its value
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if not isinstance(figure, (int, float)):
         raise ValueError(f"{path} has no ir_drop_pct figure")
     return float(figure)
