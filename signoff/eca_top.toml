@@ -99,3 +99,9 @@ load_ff = 5
 module = "eca_tag_count"
 text = ["rsv_addend = |(rsv_hit & take)"]
 reason = "A grant meets a kept beat of its own tag only if the tag was granted again before all its earlier beats were taken. The tracker frees an entry only after every landing of it, and a core reset clears these counts together with the tracker, so no input reaches this arm."
+
+# feed points under the chip's bumps, written by the power grid stage
+# (flow/eca_top/pdn.tcl, build/eca_top/pdn/power_sources.toml) from the M9 straps
+[power]
+sources.VDD = [["M9", 53.116, 45.520], ["M9", 53.116, 49.520], ["M9", 53.116, 53.520], ["M9", 53.116, 57.520], ["M9", 53.116, 145.520], ["M9", 53.116, 149.520], ["M9", 53.116, 153.520], ["M9", 53.116, 157.520], ["M9", 103.116, 3.520], ["M9", 103.116, 7.520], ["M9", 103.116, 95.520], ["M9", 103.116, 99.520], ["M9", 103.116, 103.520], ["M9", 103.116, 107.520], ["M9", 103.116, 195.520], ["M9", 103.116, 199.520], ["M9", 153.116, 45.520], ["M9", 153.116, 49.520], ["M9", 153.116, 53.520], ["M9", 153.116, 57.520], ["M9", 153.116, 145.520], ["M9", 153.116, 149.520], ["M9", 153.116, 153.520], ["M9", 153.116, 157.520], ["M9", 203.116, 3.520], ["M9", 203.116, 7.520], ["M9", 203.116, 95.520], ["M9", 203.116, 99.520], ["M9", 203.116, 103.520], ["M9", 203.116, 107.520], ["M9", 203.116, 195.520], ["M9", 203.116, 199.520], ["M9", 253.116, 45.520], ["M9", 253.116, 49.520], ["M9", 253.116, 53.520], ["M9", 253.116, 57.520], ["M9", 253.116, 145.520], ["M9", 253.116, 149.520], ["M9", 253.116, 153.520], ["M9", 253.116, 157.520], ["M9", 303.116, 3.520], ["M9", 303.116, 7.520], ["M9", 303.116, 95.520], ["M9", 303.116, 99.520], ["M9", 303.116, 103.520], ["M9", 303.116, 107.520], ["M9", 303.116, 195.520], ["M9", 303.116, 199.520], ["M9", 353.116, 45.520], ["M9", 353.116, 49.520], ["M9", 353.116, 53.520], ["M9", 353.116, 57.520], ["M9", 353.116, 145.520], ["M9", 353.116, 149.520], ["M9", 353.116, 153.520], ["M9", 353.116, 157.520], ["M9", 403.116, 3.520], ["M9", 403.116, 7.520], ["M9", 403.116, 95.520], ["M9", 403.116, 99.520], ["M9", 403.116, 103.520], ["M9", 403.116, 107.520], ["M9", 403.116, 195.520], ["M9", 403.116, 199.520], ["M9", 453.116, 45.520], ["M9", 453.116, 49.520], ["M9", 453.116, 53.520], ["M9", 453.116, 57.520], ["M9", 453.116, 145.520], ["M9", 453.116, 149.520], ["M9", 453.116, 153.520], ["M9", 453.116, 157.520], ["M9", 503.116, 3.520], ["M9", 503.116, 7.520], ["M9", 503.116, 95.520], ["M9", 503.116, 99.520], ["M9", 503.116, 103.520], ["M9", 503.116, 107.520], ["M9", 503.116, 195.520], ["M9", 503.116, 199.520], ["M9", 553.116, 45.520], ["M9", 553.116, 49.520], ["M9", 553.116, 53.520], ["M9", 553.116, 57.520], ["M9", 553.116, 145.520], ["M9", 553.116, 149.520], ["M9", 553.116, 153.520], ["M9", 553.116, 157.520], ["M9", 603.116, 3.520], ["M9", 603.116, 7.520], ["M9", 603.116, 95.520], ["M9", 603.116, 99.520], ["M9", 603.116, 103.520], ["M9", 603.116, 107.520], ["M9", 603.116, 195.520], ["M9", 603.116, 199.520]]
+sources.VSS = [["M9", 50.516, 3.520], ["M9", 50.516, 7.520], ["M9", 50.516, 95.520], ["M9", 50.516, 99.520], ["M9", 50.516, 103.520], ["M9", 50.516, 107.520], ["M9", 50.516, 195.520], ["M9", 50.516, 199.520], ["M9", 100.516, 45.520], ["M9", 100.516, 49.520], ["M9", 100.516, 53.520], ["M9", 100.516, 57.520], ["M9", 100.516, 145.520], ["M9", 100.516, 149.520], ["M9", 100.516, 153.520], ["M9", 100.516, 157.520], ["M9", 150.516, 3.520], ["M9", 150.516, 7.520], ["M9", 150.516, 95.520], ["M9", 150.516, 99.520], ["M9", 150.516, 103.520], ["M9", 150.516, 107.520], ["M9", 150.516, 195.520], ["M9", 150.516, 199.520], ["M9", 200.516, 45.520], ["M9", 200.516, 49.520], ["M9", 200.516, 53.520], ["M9", 200.516, 57.520], ["M9", 200.516, 145.520], ["M9", 200.516, 149.520], ["M9", 200.516, 153.520], ["M9", 200.516, 157.520], ["M9", 250.516, 3.520], ["M9", 250.516, 7.520], ["M9", 250.516, 95.520], ["M9", 250.516, 99.520], ["M9", 250.516, 103.520], ["M9", 250.516, 107.520], ["M9", 250.516, 195.520], ["M9", 250.516, 199.520], ["M9", 300.516, 45.520], ["M9", 300.516, 49.520], ["M9", 300.516, 53.520], ["M9", 300.516, 57.520], ["M9", 300.516, 145.520], ["M9", 300.516, 149.520], ["M9", 300.516, 153.520], ["M9", 300.516, 157.520], ["M9", 350.516, 3.520], ["M9", 350.516, 7.520], ["M9", 350.516, 95.520], ["M9", 350.516, 99.520], ["M9", 350.516, 103.520], ["M9", 350.516, 107.520], ["M9", 350.516, 195.520], ["M9", 350.516, 199.520], ["M9", 400.516, 45.520], ["M9", 400.516, 49.520], ["M9", 400.516, 53.520], ["M9", 400.516, 57.520], ["M9", 400.516, 145.520], ["M9", 400.516, 149.520], ["M9", 400.516, 153.520], ["M9", 400.516, 157.520], ["M9", 450.516, 3.520], ["M9", 450.516, 7.520], ["M9", 450.516, 95.520], ["M9", 450.516, 99.520], ["M9", 450.516, 103.520], ["M9", 450.516, 107.520], ["M9", 450.516, 195.520], ["M9", 450.516, 199.520], ["M9", 500.516, 45.520], ["M9", 500.516, 49.520], ["M9", 500.516, 53.520], ["M9", 500.516, 57.520], ["M9", 500.516, 145.520], ["M9", 500.516, 149.520], ["M9", 500.516, 153.520], ["M9", 500.516, 157.520], ["M9", 550.516, 3.520], ["M9", 550.516, 7.520], ["M9", 550.516, 95.520], ["M9", 550.516, 99.520], ["M9", 550.516, 103.520], ["M9", 550.516, 107.520], ["M9", 550.516, 195.520], ["M9", 550.516, 199.520], ["M9", 600.516, 45.520], ["M9", 600.516, 49.520], ["M9", 600.516, 53.520], ["M9", 600.516, 57.520], ["M9", 600.516, 145.520], ["M9", 600.516, 149.520], ["M9", 600.516, 153.520], ["M9", 600.516, 157.520]]
