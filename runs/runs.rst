@@ -40,12 +40,53 @@ detailed routing on.
      - not run
      - 3,272.7
      - 21,402
+   * - `r02 <r02_slice_route.rst>`_
+     - ``eca_slice``
+     - clock tree
+     - +0.124
+     - 0
+     - +0.010 (FF)
+     - not run
+     - not run
+     - 4,195
+     - 22,887
+   * - `r02 <r02_slice_route.rst>`_
+     - ``eca_slice``
+     - route, sign-off
+     - +0.156
+     - 0
+     - +0.0067 (FF)
+     - 0
+     - 0
+     - 4,226.5
+     - 23,245
+   * - `r03 <r03_top_route.rst>`_
+     - ``eca_top``
+     - clock tree
+     - +0.081
+     - 0
+     - +0.0017 (FF)
+     - not run
+     - not run
+     -
+     - 18,889
+   * - `r03 <r03_top_route.rst>`_
+     - ``eca_top``
+     - route, sign-off timing and layout
+     - +0.099
+     - 0
+     - -0.0107 (FF)
+     - 0
+     - 0 router, 30,420 DRC deck
+     - 3,002.8
+     - 19,579
 
 Cell count
 ----------
 
-Cells are standard cells without taps, from the synthesized netlist and the
-placed database of run r01, at ``SLOTS`` = 128.
+Cells are standard cells without taps, fill or decap, at ``SLOTS`` = 128,
+from the synthesized netlist and the placed databases of run r01, and from
+the routed databases of runs r02 and r03.
 
 .. list-table::
    :header-rows: 1
@@ -74,3 +115,9 @@ placed database of run r01, at ``SLOTS`` = 128.
      -
      -
      - 187,066
+   * - routed (r02, r03)
+     -
+     - 23,245 and 19,579
+     -
+     -
+     - 205,539
