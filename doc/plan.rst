@@ -80,6 +80,13 @@ Edges are counted from the edge that samples the named event.
      - 4
      - see `Credit path`_
 
+The pack network's transpose from component order to pixel order is the
+hierarchical 2x2 transpose of R. B. Lee, "Subword Permutation Instructions
+for Two-Dimensional Multimedia Processing in MicroSIMD Architectures",
+section 3.2: a mix of 16-bit subwords, then a mix of 32-bit subwords. In
+hardware both mixes are wiring, and the network's two register stages hold
+the transposed quad and then the oriented and formatted one.
+
 A grant reaches a slice's per-tag count at edge G+2. The earliest beat of
 the wave is sampled at the top pins at G+1 and reaches the slice's count
 check at G+4, so the count is ready two edges ahead. A tracker entry released
@@ -319,7 +326,9 @@ Slice ports
 The slice's port budgets follow from the top's. Its north ports connect to
 registers in the top band, so the slice gives up to 800 ps outside on them,
 which leaves the top 450 ps for the clock-to-output and a wire of up to
-300 um. Its read-out outputs and credit inputs connect straight to the
+300 um. The slice's reset input gets 300 ps outside, because the top's
+reset register for each slice stands beside that slice's reset pin, and the
+slice spreads the reset to its 6,600 registers. Its read-out outputs and credit inputs connect straight to the
 top's south pins through the south strip, so they take the top's budgets
 plus 50 ps of top wire and buffer (675 ps for ``bk_*``, 700 ps for
 ``cr_*``).
@@ -384,13 +393,14 @@ Sizing
 ------
 
 ``SLOTS`` is set to bring eight slices and the top nearest 223,000 placed
-cells. At ``SLOTS`` = 128 a slice synthesizes to about 19,200 cells and
-places to 20,700, and the top places to 21,100 cells with the slices as
+cells. At ``SLOTS`` = 128 a slice synthesizes to about 19,400 cells and
+places to 20,700, and the top places to 21,400 cells with the slices as
 blocks. The clock trees and the hold buffers on the SRAM inputs (80 inputs
-per macro) are expected to add about 3,000 cells per slice, which gives
-8 x 23,700 + 21,100 = 210,700. A lower ``SLOTS`` only moves the count
-further away, so ``SLOTS`` stays at 128. The count is checked again at the
-first routed pass.
+per macro) were expected to add about 3,000 cells per slice, for about
+211,000. At the first routed pass a slice has 23,245 cells and the top
+19,579, so the design has 205,539 (7.8% below 223,000). A lower ``SLOTS``
+only moves the count further away, so ``SLOTS`` stays at 128, the largest
+value that the plan allows.
 
 Provisions for the ECOs
 -----------------------
