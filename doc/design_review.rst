@@ -84,8 +84,8 @@ it.
      - high
      - 0.5% in a slice and 2.5% at the top, the mesh fed at every bump of
        the chip's pattern, the top checked with the SRAM power.
-     - The top's ``ir`` check at the first full pass and the project's sum
-       of both levels against 3% (not yet run).
+     - The top's ``ir`` check and the project's sum of both levels against
+       3% (``check-ir-sum``). Run r03: the top drops 6.56%, an open item.
    * - DR-9
      - 64 um slices at 3:1 leave an 18.7 um band, in which the 290-bit
        export run takes 43% of the M4 and M6 tracks.
@@ -93,14 +93,16 @@ it.
      - The slice width is derived from the outline so that the band is
        about 25 um, and the band's track budget is recorded.
      - The floorplan derivation in the plan, the top's global route
-       congestion report (not yet run) and the floorplan check script.
+       congestion report (run r03: band 31.6% on M4, 27.8% on M6) and the
+       channel-width check.
    * - DR-10
      - The cell count leaves out hold and tree buffers, so a ``SLOTS`` set
        from synthesis overshoots 223,000 placed cells.
      - low
      - ``SLOTS`` is set from the placed count predicted with the measured
        growth, and checked again at the first routed pass.
-     - The cell count table in the run records.
+     - The cell count table in the run records and ``check-cell-count``
+       (205,539 routed cells, runs r02 and r03).
    * - DR-11
      - Slices count unlanded slots per slice, so after a core reset a stale
        beat of an older wave takes a slot granted to a newer wave, whose
