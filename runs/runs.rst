@@ -80,6 +80,16 @@ detailed routing on.
      - 0 router, 30,420 DRC deck
      - 3,002.8
      - 19,579
+   * - `r04 <r04_top_rebuild.rst>`_
+     - ``eca_top``
+     - make rebuild, sign-off slack and electrical
+     - +0.119
+     - 0
+     - -0.0101 (FF)
+     - 0
+     - 0 router, deck not run
+     - 2,962.5
+     - 18,478
 
 Cell count
 ----------
