@@ -87,7 +87,7 @@ detailed routing on.
      - 0
      - -0.0101 (FF)
      - 0
-     - 0 router, deck not run
+     - 0 router, 4,492 DRC deck
      - 2,962.5
      - 18,478
 
