@@ -14,7 +14,9 @@ set tap_distance 25
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set sram_m5_strap {width 0.216 spacing 0.324 pitch 1.08 offset 1.2 number_of_straps 6}
+# at 0.216 um the straps take the wide via rule, whose M4 plate fills the SRAM's
+# 0.096 um supply pin and breaks M4.W.3 (an even multiple of the minimum width)
+set sram_m5_strap {width 0.12 spacing 0.42 pitch 1.08 offset 1.2 number_of_straps 6}
 
 # placement
 set signal_layers M2-M6
@@ -32,7 +34,8 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set clock_gate_dont_use {ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
 set scan_enable_fanout 64
 set setup_margin 10
-set hold_margin 10
+# flat timing reads hold inside a block a few ps worse than the block alone
+set hold_margin 15
 set slvt_limit 0.35
 
 # routing
