@@ -13,18 +13,18 @@ proc is_scan_flop {inst} {
   return [expr {[string match SDFH* [[$inst getMaster] getName]] || [is_async_flop $inst]}]
 }
 
-# no scan flop has an asynchronous reset, so those flops get a mux in front of D instead
+# no scan flop has an asynchronous reset, so those flops get a mux in front of D
+# instead; each mux has its own inverter of the enable, since one inverter for all
+# of them drove a net across the whole band that repair leaves alone (the enable is
+# a constant in the functional mode) and broke the slew limit at sign-off
 proc add_scan_mux {inst enable_net} {
   set block [ord::get_db_block]
   regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt
-  set inverted [$block findNet scan_enable_n]
-  if {$inverted eq "NULL"} {
-    set inverted [odb::dbNet_create $block scan_enable_n]
-    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_$vt] scan_enable_inverter]
-    [$inverter findITerm A] connect $enable_net
-    [$inverter findITerm Y] connect $inverted
-  }
   set name [$inst getName]
+  set inverted [odb::dbNet_create $block ${name}_scan_en_n]
+  set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_$vt] ${name}_scan_inv]
+  [$inverter findITerm A] connect $enable_net
+  [$inverter findITerm Y] connect $inverted
   set data [[$inst findITerm D] getNet]
   set muxed [odb::dbNet_create $block ${name}_scan_d]
   set mux [odb::dbInst_create $block [[ord::get_db] findMaster AO22x1_ASAP7_75t_$vt] ${name}_scan_mux]
