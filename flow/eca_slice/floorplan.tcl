@@ -7,7 +7,8 @@ link_design eca_slice
 read_constraints $::env(SDC)
 check_constraints_complete
 
-# outline from the synthesized area
+# the outline is frozen, and the derivation from the synthesized area is kept
+# beside it as a record
 set cell_area 0.0
 set flops 0
 set block [ord::get_db_block]
@@ -54,6 +55,10 @@ foreach {label value} [list \
   puts $derivation [format "%-36s %s" $label $value]
   puts [format "outline: %-36s %s" $label $value]
 }
+lassign $slice_die die_width die_height
+puts $derivation [format "%-36s %.3f x %.3f" "frozen slice die (um)" $die_width $die_height]
+puts $derivation [format "%-36s %.3f" "starting utilization, frozen die" \
+  [expr {($cell_area + $srams * $sram_area) / (($die_width - 2 * $slice_margin) * ($die_height - 2 * $slice_margin))}]]
 close $derivation
 
 initialize_floorplan -site $site \

@@ -9,7 +9,7 @@ link_design eca_top
 read_constraints $::env(SDC)
 check_constraints_complete
 
-# outline from the slice's abstract
+# the outline is frozen; the slice's abstract must still give it
 set slice [[ord::get_db] findMaster $slice_master]
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
@@ -28,6 +28,11 @@ foreach {label value} [list \
   puts [format "outline: %-16s %s" $label $value]
 }
 close $derivation
+if {abs($slice_width - [lindex $slice_die 0]) > 1e-6 || abs($slice_height - [lindex $slice_die 1]) > 1e-6
+    || abs($die_width - [lindex $top_die 0]) > 1e-6 || abs($die_height - [lindex $top_die 1]) > 1e-6} {
+  fail "outline [format "%.3f x %.3f" $die_width $die_height] is not the frozen [join $top_die { x }]"
+}
+lassign $top_die die_width die_height
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -13,6 +13,11 @@ set end_strip 4.320
 set band_target 25.0
 set outline_ratio 3.0
 
+# frozen outlines (um), derived from the first synthesis as doc/plan.rst shows;
+# the floorplans check the derivation against them
+set slice_die {64.368 174.960}
+set top_die {605.232 203.040}
+
 proc snap_up {value step} {
   return [expr {ceil($value / $step - 1e-9) * $step}]
 }
