@@ -27,7 +27,12 @@ proc repair_routed {route_options} {
   bound_reset_bypass
   # repair_design here scattered new buffers that the router then led round the
   # congested south strip, so only timing repair runs on routed wires
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  # a setup pass with nothing to mend still resizes cells across the design, and
+  # the router then took 20 minutes over the touched nets at the export pins
+  if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  }
+  pad_slice_hold
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   set touched 0

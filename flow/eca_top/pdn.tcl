@@ -14,7 +14,7 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M7 {*}[dict_options $m7_strap]
 add_pdn_stripe -grid core -layer M8 {*}[dict_options $m8_strap]
 
-# M9 pairs repeat at half the bump pitch, with one pair centred under every bump
+# M9 pairs repeat at an eighth of the bump pitch, with one pair centred under every bump
 set die [[ord::get_db_block] getDieArea]
 set core [[ord::get_db_block] getCoreArea]
 set die_middle_x [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
@@ -26,7 +26,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # default cut arrays from M6 up break the via spacing rules
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_rows 4 -max_columns 4
 
 # the slices' M6 supply pins meet the M7 straps
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -orient $macro_orientations \

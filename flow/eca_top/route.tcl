@@ -29,6 +29,7 @@ balance_trunk $slice_pins $top_pins $pad_location {
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
+pad_slice_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -62,6 +63,11 @@ if {$violations > 0} {
 if {$violations == 0} {
   extracted_slack $stage_dir
   set violations [repair_routed $route_options]
+  if {$violations > 0} {
+    detailed_route {*}$route_options
+    set violations [detailed_route_num_drvs]
+    puts "route: $violations violations left after a further call"
+  }
 }
 if {$violations > 0} {
   write_db $stage_dir/failed.odb

@@ -16,8 +16,10 @@ set channel_mouth 4.32
 # power grid
 set rail_width 0.018
 set m7_strap {width 0.544 spacing 0.2 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 1.0 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.0 pitch 25.0}
+# M8 and M9 carry no signals, so they are filled close to the width and spacing
+# rules; at 1.6 um every 21.6 and 25 um the mesh dropped 6.5%
+set m8_strap {width 1.8 spacing 1.0 pitch 6.48 offset 4.0}
+set m9_strap {width 1.8 spacing 1.0 pitch 6.25}
 
 # bumps of the chip, VDD and VSS in turn on a square pattern centred on the die
 set bump_pitch 50.0
@@ -60,6 +62,16 @@ proc bound_reset_bypass {} {
 # meet hold, which tripled the hold buffers; ends that miss still come out above zero.
 set setup_margin 10
 set hold_margin -1
+
+# The repair read hold into the slices 8.5 ps better than sign-off did (run r04),
+# so before each hold repair it aims 15 ps higher at the slices' clock pins
+# alone, over the SDC's 8 ps.
+set slice_hold_allowance 15
+proc pad_slice_hold {} {
+  global slice_hold_allowance slice_master
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "name == core_clk"]
+  set_clock_uncertainty -hold [expr {8 + $slice_hold_allowance}] $pins
+}
 
 # routing
 set route_setup_allowance 20
