@@ -28,7 +28,7 @@ SCAN_MODELS_eca_top =
 XSTATE_FILES = $(SIM_RTL_FILES) tb/eca_xcheck_tb.sv
 BAD_DIR := $(CHECKS_DIR)/bad
 
-.PHONY: checks checks-bad check-slvt check-scan check-utilization check-channels check-ir-sum \
+.PHONY: checks checks-bad check-flat-timing check-flat-timing-bad check-slvt check-scan check-utilization check-channels check-ir-sum \
   check-cell-count check-xstate $(foreach level,eca_slice eca_top,check-slvt-$(level) check-scan-$(level)) \
   check-slvt-bad check-utilization-bad check-channels-bad check-ir-sum-bad check-cell-count-bad \
   check-xstate-bad check-scan-bad
@@ -135,6 +135,29 @@ check-scan-bad: tests/cases/scan_cut.sed
 	@sed -f $< $(CHECK_NETLIST_eca_slice) > $(BAD_DIR)/scan_cut.v
 	@! cmp -s $(CHECK_NETLIST_eca_slice) $(BAD_DIR)/scan_cut.v || { echo "the edit left the netlist as it was"; exit 1; }
 	$(call expect_fail,( $(call scan_command,eca_slice,$(BAD_DIR)/scan,$(BAD_DIR)/scan_cut.v,--reference $(CHECK_NETLIST_eca_slice)) ),check-scan,scan shift)
+
+# flat timing over both levels' final netlists and SPEF, one mode and corner a session
+flat_run = MODE=$(1) CORNER=$(2) REPORT_DIR=$(3) SDC=$(4) TOP_NETLIST=$(BUILD)/eca_top/final/eca_top.v \
+	TOP_SPEF=$(BUILD)/eca_top/final/eca_top_$(2).spef SLICE_NETLIST=$(BUILD)/eca_slice/final/eca_slice.v \
+	SLICE_SPEF=$(BUILD)/eca_slice/final/eca_slice_$(2).spef $(PNR_RUN) scripts/flat_timing.tcl > $(3)/flat_$(1)_$(2).log 2>&1
+
+check-flat-timing:
+	@rm -rf $(CHECKS_DIR)/flat && mkdir -p $(CHECKS_DIR)/flat
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  $(call flat_run,$$mode,$$corner,$(CHECKS_DIR)/flat,constraints/eca_top_$$mode.sdc) || status=1; \
+	  cat $(CHECKS_DIR)/flat/flat_$${mode}_$$corner.txt 2>/dev/null || tail -3 $(CHECKS_DIR)/flat/flat_$${mode}_$$corner.log; \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "PASS flat timing: setup and hold met in func and shift at slow and fast"; \
+	else echo "FAIL flat timing: a miss or a failed session, reports in $(CHECKS_DIR)/flat"; exit 1; fi
+
+# the same constraints at a 900 ps period
+check-flat-timing-bad:
+	@rm -rf $(BAD_DIR)/flat && mkdir -p $(BAD_DIR)/flat
+	@cp constraints/eca_top_common.sdc $(BAD_DIR)/flat/
+	@sed 's/-period 1250 /-period 900 /' constraints/eca_top_func.sdc > $(BAD_DIR)/flat/eca_top_func.sdc
+	@! cmp -s constraints/eca_top_func.sdc $(BAD_DIR)/flat/eca_top_func.sdc || { echo "the edit left the SDC as it was"; exit 1; }
+	$(call expect_fail,( $(call flat_run,func,slow,$(BAD_DIR)/flat,$(BAD_DIR)/flat/eca_top_func.sdc) \
+	  || { cat $(BAD_DIR)/flat/flat_func_slow.txt; echo "FAIL flat timing: miss at 900 ps"; exit 1; } ),check-flat-timing,flat timing)
 
 checks: check-slvt check-utilization check-channels check-ir-sum check-cell-count check-xstate check-scan
 
