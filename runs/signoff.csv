@@ -6,15 +6,15 @@ eca_slice,bench_export_rate_pct,100
 eca_slice,bench_grant_rate_pct,100
 eca_slice,bench_workload_end_ns,2574
 eca_slice,bench_workload_start_ns,559
-eca_slice,cell_area_um2,4226.49
+eca_slice,cell_area_um2,4283.98
 eca_slice,core_area_um2,10749.5
 eca_slice,die_area_um2,11261.8
 eca_slice,excepted_endpoints,0
 eca_slice,exceptions,4
-eca_slice,hold_slack_ns,0.006693
+eca_slice,hold_slack_ns,0.012325
 eca_slice,period_ns,1.25
-eca_slice,power_mw,44.134
-eca_slice,setup_slack_ns,0.155804
+eca_slice,power_mw,44.1413
+eca_slice,setup_slack_ns,0.15836
 eca_slice,synth_cells,19358
 eca_slice,timed_endpoints,28432
-eca_slice,wire_length_um,181704
+eca_slice,wire_length_um,182340
