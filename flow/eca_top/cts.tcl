@@ -123,6 +123,7 @@ foreach inst [concat $trunk_insts [lindex [pad_chain top] 0] [lindex [pad_chain 
 # timing with the tree
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
+bound_reset_bypass
 estimate_parasitics -placement
 repair_design
 # a setup pass with nothing to mend still resizes and unbuffers the whole design,

@@ -26,6 +26,7 @@ balance_trunk $slice_pins $top_pins $pad_location {
 }
 
 # repair on the global routes
+bound_reset_bypass
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }

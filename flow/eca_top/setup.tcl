@@ -47,7 +47,9 @@ set root_rise 8.64
 # slices, a path of 1250 ps that only the shift mode times. At the slow corner the
 # slice's view takes 480 ps of it for its own reset tree and the two bypass gates
 # about 300, so the functional part between them, from the core synchronizer to
-# each slice's reset register, is held to 500 ps in the repair on extracted wires.
+# each slice's reset register, is held to 500 ps in every repair from the tree
+# on. Left to the repair on extracted wires alone (run r05), it moved 201 nets
+# there, and the router could not close two shorts among the export pins.
 set reset_bypass_budget 500
 
 proc bound_reset_bypass {} {
