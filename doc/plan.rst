@@ -194,8 +194,12 @@ synthesized netlist and snaps the result to the 0.432 um by 2.16 um grid.
      - 25.92 um
 
 The figures come from the first synthesis of the full-size RTL with
-``SLOTS`` = 128 and are recomputed by the floorplan script until the outline
-is frozen.
+``SLOTS`` = 128. The outline is frozen with the RTL (see RTL freeze below),
+so the floorplan scripts now take the slice die of 64.368 x 174.960 um
+(core 62.208 x 172.800 um) and the top outline of 605.232 x 203.040 um
+(aspect 2.98) as fixed numbers, and record the derivation from the current
+netlist beside them. The top's floorplan stops if the slice's abstract does
+not give that outline.
 
 Slice
 ~~~~~
@@ -333,6 +337,16 @@ top's south pins through the south strip, so they take the top's budgets
 plus 50 ps of top wire and buffer (675 ps for ``bk_*``, 700 ps for
 ``cr_*``).
 
+Hold margins
+~~~~~~~~~~~~
+
+The slice's timing repair aims 15 ps above every hold limit, because flat
+timing reads hold inside a block a few picoseconds worse than the block's
+own run does. The top's repair aims 15 ps higher at the slices' clock pins
+only, since after its first rebuild it read the inputs into the slices
+8.5 ps better than sign-off did. Elsewhere in the top it aims 1 ps below
+zero, which leaves the ends that already meet hold without new buffers.
+
 Grant loop
 ~~~~~~~~~~
 
@@ -389,6 +403,20 @@ the top's cells, because the drops of the two levels add. The 32 SRAMs at
 logic, so the top's mesh on M8 and M9 is fed at every bump of the chip's
 pattern, on the straps under each bump.
 
+The bump pattern is taken as VDD and VSS alternating on a 50 um grid centred
+on the die, with 16 um pads, so that the bumps of one rail stand 71 um apart
+on the diagonal. The M8 and M9 straps carry no signals and are drawn close to
+the layers' width and spacing rules: 1.8 um straps with 1.0 um spacing, in
+VDD and VSS pairs every 6.48 um on M8 and every 6.25 um on M9, so that one M9
+pair is centred under every bump and each pad covers two or three straps of
+its net. M7 keeps 0.544 um straps every 10.8 um, since it also carries the
+top's vertical signal runs. With the first mesh (1.6 um straps every 21.6
+and 25 um) the top's drop was 6.5% with the slices drawing 44 mW each,
+because the current spread sideways from one strap under each bump. The
+SRAMs' own M5 straps in the slice are 0.12 um wide, since at 0.216 um the
+wide via rule draws an M4 plate that fills the SRAM's 0.096 um supply pin
+and breaks the M4 width rule (M4.W.3).
+
 Sizing
 ------
 
@@ -401,6 +429,32 @@ per macro) were expected to add about 3,000 cells per slice, for about
 19,579, so the design has 205,539 (7.8% below 223,000). A lower ``SLOTS``
 only moves the count further away, so ``SLOTS`` stays at 128, the largest
 value that the plan allows.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 558d036, with ``SLOTS`` = 128. The RTL itself
+has not changed since it was first committed (commit 7ca3162). The outline
+is frozen with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Aspect
+   * - ``eca_slice``
+     - 64.368 x 174.960
+     - 62.208 x 172.800
+     - 0.37
+   * - ``eca_top``
+     - 605.232 x 203.040
+     - 603.072 x 201.690 (rows only outside the slices)
+     - 2.98
+
+From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 Provisions for the ECOs
 -----------------------
