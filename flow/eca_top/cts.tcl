@@ -125,7 +125,11 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 bound_reset_bypass
 estimate_parasitics -placement
-repair_design
+# scan_en and test_mode are constant in this mode, so only an explicit request
+# buffers them (test_mode reached the slices at 1.08 ns of slew in run r05)
+repair_design {*}[case_port_repair_options]
+keep_port_tree scan_en
+keep_port_tree test_mode
 # a setup pass with nothing to mend still resizes and unbuffers the whole design,
 # which only brings hold misses, so it runs on a miss alone
 if {[worst_slack -max] < $setup_margin} {

@@ -14,6 +14,56 @@ set channel_box [list [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y0] \
   [ord::dbu_to_microns [lindex [instance_box $east] 0]] [ord::dbu_to_microns $y1]]
 set channel_blockage [create_blockage -region $channel_box -max_density $channel_density]
 
+# Each slice's reset stage stands in the first row above that slice's reset
+# pin. Left to the placer, slice 7's stage sat 118 um west of its pin, and the
+# scan-mode reset from the core_rst_n port reached the slice's registers 47 ps
+# after the 1.25 ns bound in flat timing (run r05).
+set block [ord::get_db_block]
+set reset_cells {}
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] ne $slice_master} {
+    continue
+  }
+  regexp {g_slice\\?\[(\d+)\\?\]} [$slice getName] -> index
+  lassign [[$slice findITerm core_rst_n] getAvgXY] found pin_x pin_y
+  set row_above ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [[$slice getBBox] yMax] && [$box xMin] <= $pin_x && [$box xMax] >= $pin_x
+        && ($row_above eq "" || [$box yMin] < [[$row_above getBBox] yMin])} {
+      set row_above $row
+    }
+  }
+  if {$row_above eq ""} {
+    fail "no row above the reset pin of [$slice getName]"
+  }
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^g_slice_reset\\\\?\\\[$index\\\\?\\\]\\.u_reset\\." [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  set cells [lmap name [lsort $names] {$block findInst $name}]
+  if {[llength $cells] == 0} {
+    fail "no reset cells for [$slice getName]"
+  }
+  set width 0
+  foreach inst $cells {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set site [[$row_above getSite] getWidth]
+  set row_x [[$row_above getBBox] xMin]
+  set x [expr {$row_x + (($pin_x - $width / 2 - $row_x) / $site) * $site}]
+  foreach inst $cells {
+    $inst setOrient [$row_above getOrient]
+    $inst setLocation $x [[$row_above getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend reset_cells $inst
+    incr x [[$inst getMaster] getWidth]
+  }
+  puts "place: [llength $cells] reset cells of [$slice getName] above its pin at [ord::dbu_to_microns $pin_x] um"
+}
+
 global_placement -timing_driven -density $place_density
 
 # chains follow the first placement
@@ -23,11 +73,14 @@ buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
-repair_design
+repair_design {*}[case_port_repair_options]
 repair_timing -setup
 
 # the blockage would fail the check of the taps inside it, and the cells are spread by now
 odb::dbBlockage_destroy $channel_blockage
+foreach inst $reset_cells {
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 check_placement
 global_connect
