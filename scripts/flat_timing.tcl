@@ -73,12 +73,28 @@ if {[llength $slice_registers] == 0 || [llength $top_registers] == 0 || [llength
 }
 
 # worst path of each group, setup and hold
+# Port budgets count from the mean clock arrival at the registers, which in the
+# flat design takes in the slices' registers too, so paths from clocked inputs
+# or to outputs are reported here and judged by each level's own sign-off. The
+# reset inputs are bounded without a clock, so they are judged.
+set resets [get_ports {core_rst_n reg_rst_n}]
+set clocked_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni {core_rst_n reg_rst_n core_clk reg_clk}} {
+    lappend clocked_inputs $port
+  }
+}
+set registers [concat $top_registers $slice_registers]
 set groups [list \
-  all {} \
+  registers [list -from $registers -to $registers] \
   top_to_top [list -from $top_registers -to $top_registers] \
-  top_to_slice [list -through $slice_inputs] \
-  slice_to_top [list -through $slice_outputs] \
-  inside_slices [list -from $slice_registers -to $slice_registers]]
+  top_to_slice [list -from $top_registers -through $slice_inputs -to $slice_registers] \
+  slice_to_top [list -from $slice_registers -through $slice_outputs -to $top_registers] \
+  inside_slices [list -from $slice_registers -to $slice_registers] \
+  resets [list -from $resets] \
+  inputs [list -from $clocked_inputs] \
+  outputs [list -to [all_outputs]]]
+set judged {registers top_to_top top_to_slice slice_to_top inside_slices resets}
 set summary [open $stem.txt w]
 set detail [open $stem.rpt w]
 set failed 0
@@ -87,6 +103,13 @@ foreach check {max min} {
   foreach {group options} $groups {
     set paths [find_timing_paths -path_delay $check {*}$options -group_path_count 1 -sort_by_slack]
     if {[llength $paths] == 0} {
+      # the SDC takes hold off the reset ports
+      if {$check eq "min" && $group eq "resets"} {
+        set line [format "%-5s %-6s %-6s %-14s %12s  %s" $mode $corner $name $group "no path" "NONE (false path)"]
+        puts $summary $line
+        puts $line
+        continue
+      }
       error "flat_timing: no $name path in group $group"
     }
     set worst [lindex $paths 0]
@@ -94,9 +117,13 @@ foreach check {max min} {
     if {![string is double -strict $slack]} {
       error "flat_timing: $name slack of group $group is '$slack'"
     }
-    set verdict [expr {$slack < 0 ? "MISS" : "MET"}]
-    if {$slack < 0} {
+    if {$group ni $judged} {
+      set verdict "REPORTED"
+    } elseif {$slack < 0} {
+      set verdict "MISS"
       set failed 1
+    } else {
+      set verdict "MET"
     }
     set line [format "%-5s %-6s %-6s %-14s %9.1f ps  %s  %s -> %s" $mode $corner $name $group $slack $verdict \
       [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
