@@ -28,6 +28,11 @@ sdc = ["constraints/eca_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/eca_top_shift.sdc"]
 
+[[allow]]
+what = "unread_input"
+names = ["csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "the register map has no writable field in bits 3 to 7 or 16 to 31 of any register, so synthesis removes their registers in the crossing; the port keeps the full 32-bit word of the register interface"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
