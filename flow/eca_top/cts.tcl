@@ -125,9 +125,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 bound_reset_bypass
 estimate_parasitics -placement
-# scan_en and test_mode are constant in this mode, so only an explicit request
-# buffers them (test_mode reached the slices at 1.08 ns of slew in run r05)
-repair_design {*}[case_port_repair_options]
+repair_design_all_modes
 keep_port_tree scan_en
 keep_port_tree test_mode
 # a setup pass with nothing to mend still resizes and unbuffers the whole design,

@@ -70,10 +70,13 @@ global_placement -timing_driven -density $place_density
 stitch_scan_chains $scan_chains $async_ports
 check_constraints_complete
 buffer_ports -inputs -outputs
+buffer_test_ports
 global_placement -incremental -timing_driven -density $place_density
 
 estimate_parasitics -placement
-repair_design {*}[case_port_repair_options]
+repair_design_all_modes
+keep_port_tree scan_en
+keep_port_tree test_mode
 repair_timing -setup
 
 # the blockage would fail the check of the taps inside it, and the cells are spread by now

@@ -59,6 +59,29 @@ proc bound_reset_bypass {} {
     -to [get_pins {g_slice_reset\[*\].u_reset.stages$_DFF_PN0_/RESETN}]
 }
 
+# The flow times the functional mode, where scan_en and test_mode are constants
+# that repair_design passes over, but they switch in shift mode, and sign-off
+# holds their nets to the slew limit in every mode (test_mode reached the
+# slices at 1.15 ns in run r06). Their port nets get a buffer each, which
+# buffer_ports leaves out, and repair_design runs with the case analysis lifted.
+set test_ports {scan_en test_mode}
+
+proc buffer_test_ports {} {
+  global test_ports
+  foreach port $test_ports {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $port -buffer_name ${port}_input -net_name ${port}_buffered
+  }
+}
+
+proc repair_design_all_modes {} {
+  global test_ports
+  foreach port $test_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  repair_design
+  read_constraints $::env(SDC)
+}
+
 # repair after the tree
 # A hold margin just under zero stops the repair from padding ends that already
 # meet hold, which tripled the hold buffers; ends that miss still come out above zero.
