@@ -32,7 +32,7 @@ VIEW_CORNERS := slow typical fast
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: FORCE views-eca_slice placed-views-eca_slice check-floorplan check-floorplan-bad \
-  $(foreach level,eca_slice eca_top,$(addsuffix -$(level),floorplan pdn place picture check-floorplan)) \
+  $(foreach level,eca_slice eca_top,$(addsuffix -$(level),floorplan pdn place picture final-picture check-floorplan)) \
   $(addsuffix -eca_slice,cts route final gds)
 
 FORCE:
@@ -78,10 +78,15 @@ $(BUILD)/$(1)/place/$(1).png: $(BUILD)/$(1)/place/$(1).odb flow/lib/picture.tcl
 	@DEF=$(BUILD)/$(1)/place/$(1).def PICTURE=$$@ EXTRA_LEFS="$(4)" $(PICTURE_RUN) flow/lib/picture.tcl \
 	  > $(BUILD)/$(1)/place/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/place/picture.log; exit 1; }
 
+$(BUILD)/$(1)/final/$(1).png: $(BUILD)/$(1)/final/$(1).odb flow/lib/picture.tcl
+	@DEF=$(BUILD)/$(1)/final/$(1).def PICTURE=$$@ EXTRA_LEFS="$(4)" $(PICTURE_RUN) flow/lib/picture.tcl \
+	  > $(BUILD)/$(1)/final/picture.log 2>&1 || { tail -20 $(BUILD)/$(1)/final/picture.log; exit 1; }
+
 floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).odb
 pdn-$(1): $(BUILD)/$(1)/pdn/$(1).odb
 place-$(1): $(BUILD)/$(1)/place/$(1).odb
 picture-$(1): $(BUILD)/$(1)/place/$(1).png
+final-picture-$(1): $(BUILD)/$(1)/final/$(1).png
 endef
 
 $(eval $(call level_rules,eca_slice,,,))
