@@ -187,7 +187,7 @@ signoff: final-eca_slice views-eca_slice final-eca_top
 	signoff run signoff/eca_slice.toml || status=1; \
 	signoff run signoff/eca_top.toml || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing clock-levels-eca_top || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing check-flat-timing-bad clock-levels-eca_top || status=1; \
 	exit $$status
 
 .PHONY: signoff
