@@ -78,6 +78,8 @@ proc repair_design_all_modes {} {
   foreach port $test_ports {
     unset_case_analysis [get_ports $port]
   }
+  # the timer keeps the constants until the parasitics are estimated again
+  estimate_parasitics -placement
   repair_design
   read_constraints $::env(SDC)
 }
