@@ -85,7 +85,8 @@ it.
      - 0.5% in a slice and 2.5% at the top, the mesh fed at every bump of
        the chip's pattern, the top checked with the SRAM power.
      - The top's ``ir`` check and the project's sum of both levels against
-       3% (``check-ir-sum``). Run r03: the top drops 6.56%, an open item.
+       3% (``check-ir-sum``). Run r03: the top dropped 6.56%. With M8 and M9
+       filled, run r05 gives 2.19% at the top and 0.30% in the slice.
    * - DR-9
      - 64 um slices at 3:1 leave an 18.7 um band, in which the 290-bit
        export run takes 43% of the M4 and M6 tracks.
@@ -102,7 +103,7 @@ it.
      - ``SLOTS`` is set from the placed count predicted with the measured
        growth, and checked again at the first routed pass.
      - The cell count table in the run records and ``check-cell-count``
-       (205,539 routed cells, runs r02 and r03).
+       (210,220 routed cells, runs r05 and r08).
    * - DR-11
      - Slices count unlanded slots per slice, so after a core reset a stale
        beat of an older wave takes a slot granted to a newer wave, whose

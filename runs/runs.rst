@@ -91,12 +91,43 @@ detailed routing on.
      - 2,962.5
      - 18,478
 
+   * - `r05 <r05_first_whole_runs.rst>`_
+     - ``eca_slice``
+     - route, whole sign-off
+     - +0.158
+     - 0
+     - +0.0123 (FF)
+     - 0
+     - 0
+     - 4,284.0
+     - 24,000
+   * - `r05 <r05_first_whole_runs.rst>`_
+     - ``eca_top``
+     - route, whole sign-off
+     - +0.082
+     - 0
+     - +0.0016 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,891.6
+     - not counted
+   * - `r08 <r08_top_signoff.rst>`_
+     - ``eca_top``
+     - route, whole sign-off
+     - +0.093
+     - 0
+     - +0.0023 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,933.3
+     - 18,220
+
 Cell count
 ----------
 
 Cells are standard cells without taps, fill or decap, at ``SLOTS`` = 128,
 from the synthesized netlist and the placed databases of run r01, and from
-the routed databases of runs r02 and r03.
+the routed databases of runs r02 and r03, and of runs r05 and r08.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +162,9 @@ the routed databases of runs r02 and r03.
      -
      -
      - 205,539
+   * - routed (r05 slice, r08 top)
+     -
+     - 24,000 and 18,220
+     -
+     -
+     - 210,220
