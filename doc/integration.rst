@@ -63,8 +63,13 @@ Power
 -----
 
 The block has one supply pair, VDD and VSS. The top's mesh on M8 and M9 is
-fed at every bump of the chip's pattern (50 um pitch), on the straps under
-each bump. The 32 SRAMs draw about 192 mW at full activity (6 mW each). The
+fed at every bump of the chip's pattern, on the straps under each bump. The
+block was analysed with VDD and VSS bumps alternating on a 50 um grid
+centred on the die, with 16 um pads. M9 carries 1.8 um straps in VDD and
+VSS pairs every 6.25 um, one pair centred under each bump position, so a
+pad of that size covers two or three straps of its net. A bump pattern
+with the same net's bumps further apart needs the drop to be analysed
+again. The 32 SRAMs draw about 192 mW at full activity (6 mW each). The
 static IR-drop budget is 3% per rail, 0.5% inside a slice and 2.5% from the
 bumps to the slice pins and the top's cells.
 
