@@ -428,7 +428,8 @@ per macro) were expected to add about 3,000 cells per slice, for about
 211,000. At the first routed pass a slice has 23,245 cells and the top
 19,579, so the design has 205,539 (7.8% below 223,000). A lower ``SLOTS``
 only moves the count further away, so ``SLOTS`` stays at 128, the largest
-value that the plan allows.
+value that the plan allows. The signed-off layouts have 24,000 cells per
+slice and 18,220 in the top, 210,220 in all (5.7% below 223,000).
 
 RTL freeze
 ----------
