@@ -129,3 +129,13 @@ differs from it.
 
 Not rerun on this build: the slice (unchanged since run r05), and the scan
 shift of the slice's chains, which ran on run r05's slice netlist.
+
+Rebuild from a clean clone
+--------------------------
+
+``make signoff`` in a clean clone at commit 006bb9d, with an empty build
+folder, rebuilt both levels from synthesis to GDS in about 12 minutes. The
+final DEFs of both levels were byte for byte those of runs r05 and r08.
+Both sign-off runs then passed (``SIGNOFF PASS eca_slice: 28 passed``,
+``SIGNOFF PASS eca_top: 30 passed``, with the record compared), as did
+every own check, flat timing and the flat timing check's bad input.
