@@ -32,7 +32,6 @@ proc repair_routed {route_options} {
   if {[worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   }
-  pad_slice_hold
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   set touched 0

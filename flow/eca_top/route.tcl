@@ -30,7 +30,6 @@ bound_reset_bypass
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
-pad_slice_hold
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

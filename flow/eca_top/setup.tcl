@@ -85,20 +85,10 @@ proc repair_design_all_modes {} {
 }
 
 # repair after the tree
-# A hold margin just under zero stops the repair from padding ends that already
-# meet hold, which tripled the hold buffers; ends that miss still come out above zero.
+# The hold repair aims 15 ps above every limit, as in the slice, because flat
+# timing reads hold a few picoseconds worse than a level's own run does.
 set setup_margin 10
-set hold_margin -1
-
-# The repair read hold into the slices 8.5 ps better than sign-off did (run r04),
-# so before each hold repair it aims 15 ps higher at the slices' clock pins
-# alone, over the SDC's 8 ps.
-set slice_hold_allowance 15
-proc pad_slice_hold {} {
-  global slice_hold_allowance slice_master
-  set pins [get_pins -of_objects [get_cells -filter "ref_name == $slice_master" *] -filter "name == core_clk"]
-  set_clock_uncertainty -hold [expr {8 + $slice_hold_allowance}] $pins
-}
+set hold_margin 15
 
 # routing
 set route_setup_allowance 20
