@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# runs the landing checks and counts them; the top's function checks run
-# beside the slice's flow, since they share nothing
+# runs the landing checks and counts them; the function checks of both levels
+# (bench, coverage and mutants) run in the background beside the slice's flow,
+# since they share nothing with it
 set -u
 cd "$(dirname "$0")/.."
 
@@ -32,15 +33,46 @@ step() {
   verdict "$name" $? $((SECONDS - start))
 }
 
+# a check in the background notes its own status and time when it ends
+background() {
+  local name=$1
+  shift
+  (
+    start=$SECONDS
+    "$@" > "$out/$name.log" 2>&1
+    status=$?
+    echo "$status $((SECONDS - start))" > "$out/$name.status"
+    exit "$status"
+  ) &
+}
+
+# waits for a check in the background and gives its line, with its own time
+# (or the time since CI began, if it noted none)
+finish() {
+  local name=$1
+  local job=$2
+  local status
+  local noted
+  local seconds
+  wait "$job"
+  status=$?
+  seconds=$((SECONDS - ci_start))
+  if [ -s "$out/$name.status" ]; then
+    read -r noted seconds < "$out/$name.status"
+  fi
+  verdict "$name" "$status" "$seconds"
+}
+
+ci_start=$SECONDS
+
 step tools make check-tools
 
-# top function checks in the background
-top_start=$SECONDS
-signoff run signoff/eca_top.toml --only lock,design,bench,coverage,mutants --out "$out/top-function" \
-  > "$out/top-function.log" 2>&1 &
+# function checks of both levels in the background
+background slice-function signoff run signoff/eca_slice.toml --only lock,design,bench,coverage,mutants --out "$out/slice-function"
+slice_job=$!
+background top-function signoff run signoff/eca_top.toml --only lock,design,bench,coverage,mutants --out "$out/top-function"
 top_job=$!
 
-step slice-function signoff run signoff/eca_slice.toml --only lock,design,bench --out "$out/slice-function"
 step slice-place make place-eca_slice
 step slice-equivalence make equiv-eca_slice
 step slice-floorplan make check-floorplan-eca_slice
@@ -52,8 +84,8 @@ step top-early signoff run signoff/eca_top.toml --early build/eca_top/synth/eca_
 step own-checks make check-slvt-eca_slice check-utilization check-scan-eca_slice check-xstate
 step own-checks-reject make check-slvt-bad check-utilization-bad check-scan-bad check-xstate-bad
 
-wait "$top_job"
-verdict top-function $? $((SECONDS - top_start))
+finish slice-function "$slice_job"
+finish top-function "$top_job"
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
