@@ -134,3 +134,70 @@ it.
        crossing only when the synchronized acknowledge is low.
      - ``core_reset``: a core reset right after an acknowledge, then a
        read that must return its own data.
+
+ECO revision
+------------
+
+The design of both ECOs was reviewed in the same way before their RTL was
+written, from the requirements, the plan and the ECO design. The rows name
+the ECO revision's testbench runs, which come from the bench patch applied
+to the ECO copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The interface specification describes only the base revision. A
+       count of 127 into an empty slice is a grant by its rules and a
+       refusal in the ECO revision, ``ID`` and address 0x48 read other
+       values, and a credit for a free slot no longer changes nothing.
+     - high
+     - The interface specification gains an ECO revision section: the
+       answer rules with ``SLOTS`` - 2 and the count plus 2, the credit
+       latency with the reserve, ``CREDIT_ERROR`` with its edges, resets
+       and collisions, the version and the new slice ports.
+     - The ECO revision's bench runs, on the RTL and on both ECO netlists.
+   * - ECO-2
+     - A drop sets the flag two edges after the credit is sampled and the
+       clear reaches the slice one edge after the access. A credit sampled
+       two edges before a write's access is then cleared by that write but
+       not returned by a read at the same access, so an error can be
+       cleared unseen.
+     - medium
+     - The drop sets the flag in its own cycle and again one cycle later
+       through ``drop_seen``, so a write clears exactly the errors that a
+       read at the same access returns, and a drop that meets the clear
+       leaves the flag set.
+     - ``credit_error``: credits swept around a read and a write of 0x48
+       across the boundary edges.
+   * - ECO-3
+     - The base bench and reference model enforce the base rules. The
+       credit run's fill with a count of 127 is refused in the ECO
+       revision, so the credit latency is never measured, and a test that
+       needs exactly one free slot cannot occur under the reserve.
+     - medium
+     - The bench and model are patched with the ECO rules, and the fills
+       and boundary tests are rebuilt around the count plus 2.
+     - ``grant``, ``credit`` and ``workload`` of the ECO revision, at the
+       specification's rates and latency.
+   * - ECO-4
+     - The new slice ports match no port budget of the slice's constraints
+       or sign-off configuration, so they would be unconstrained.
+     - low
+     - The ECO constraints give ``credit_error`` and
+       ``credit_error_clear`` the north ports' 800 ps outside, and the ECO
+       sign-off configuration lists them.
+     - The ECO slice's sign-off timing and flat timing of the ECO revision.
+   * - ECO-5
+     - The protocol model runs at ``SLOTS`` = 2, where the reserve leaves no
+       legal count, so its deadlock check says nothing about the reserve.
+     - low
+     - The model of the ECO revision adds the reserve and runs at
+       ``SLOTS`` = 4.
+     - The ECO revision's protocol model run.

@@ -541,3 +541,95 @@ In functional mode ``scan_en`` and ``test_mode`` are 0. With ``scan_en`` at
 1 every clock gate is open and every flop shifts on its chain. The chains
 never mix ``core_clk`` and ``reg_clk``. With ``test_mode`` at 1 the reset
 synchronizers pass the reset pins straight through.
+
+ECO revision
+------------
+
+The ECO revision adds the grant reserve and the credit error flags. Every
+rule above holds for it except where this section replaces it. ``ID`` reads
+version 0x02 (0xECA00280).
+
+Grant reserve
+~~~~~~~~~~~~~
+
+Rules 2 and 3 of the head's answer read as follows.
+
+2. Otherwise, if the slot count is zero, the count is above ``SLOTS`` - 2
+   (126) or the mask is empty, it is refused once its tracker entry is free,
+   with the same effects as in the base revision. ``ERROR.COUNT`` is set for
+   a count of zero or above 126.
+3. Otherwise it is granted once its tracker entry is free and every targeted
+   slice has at least the slot count plus 2 free. The effects of the grant
+   are those of the base revision: the free counts drop by the slot count,
+   not by the slot count plus 2.
+
+So every grant leaves at least two slots free in each targeted slice, and a
+reservation of any legal count is granted once its slices are empty.
+``FREE_COUNT[i]`` shows the free count itself, without the reserve. A grant
+at one edge is visible to the reservation behind it at the next edge, as in
+the base revision.
+
+The credit latency holds with the reserve counted in. A credit sampled at a
+backend pin at edge E0, which brings a slice's free count to the slot count
+plus 2 of a waiting reservation that only that slice holds back, lets it be
+granted with ``res_grant`` high at edge E0 + 5 at the latest.
+
+Credit errors
+~~~~~~~~~~~~~
+
+A credit error is a credit that the slice drops: one for a slot that is
+free, written or reading, one sampled at the same edge as its beat's
+handshake, and a second credit for one slot. A credit for a sent slot is
+never an error. Each slice keeps one sticky flag, which the credit errors of
+its backend set.
+
+Edges are counted from E0, the edge at which the slice's credit register
+samples the credit from the backend pin, and from A, the ``core_clk`` edge
+at which a register access is performed (the access of the register port
+section, one ``core_clk`` cycle long, ending at A).
+
+- A read of ``CREDIT_ERROR`` with access edge A returns a flag as set for
+  every credit error with E0 at or before A - 2.
+- A write of one to bit *i* with access edge A clears the flag of slice *i*
+  of exactly those errors. A credit error with E0 at A - 1 or later leaves
+  the flag set, so a set and a clear that meet in one cycle leave it set.
+  A write of zero leaves the flag as it is.
+- A core reset clears every flag. A register reset leaves the flags, as it
+  leaves every ``core_clk`` register, and a write cut off by it clears a
+  flag once or not at all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x48
+     - ``CREDIT_ERROR``
+     - RW1C
+     - sticky: 7:0 one bit a slice, bit *i* for slice *i*; 31:8 read zero
+       and ignore writes
+
+In the colliding requests of the base revision, a credit for a free,
+written or reading slot and a second credit for one slot are still dropped
+and change no slot or count, and they set the slice's credit error flag.
+
+Slice ports
+~~~~~~~~~~~
+
+The slice gains two ports at the spare places of its north edge, between
+``free_inc`` and ``scan_out``, in this order from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``credit_error``
+     - out
+     - the slice's credit error flag, from a register
+   * - ``credit_error_clear``
+     - in
+     - clears the flag at the next edge unless a credit error sets it there

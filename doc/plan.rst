@@ -457,13 +457,79 @@ is frozen with it:
 From here on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-Provisions for the ECOs
------------------------
+ECO revision
+------------
 
-The grant reserve adds a second registered compare operand (slot count plus
-2) in the head register, off the loop, while the decrement operand, the
-slices' counts and the tracker keep the slot count. Counts above ``SLOTS`` -
-2 then become protocol errors. The credit error flag adds a sticky flop in
-each slice, set where the slice drops a credit for a slot that is not sent
-(``credit_drop`` in ``eca_credit``), and a register at address 0x48. Each
-slice keeps two spare pin positions on its north edge for the new ports.
+Two functional changes are taken after netlist freeze, as scripted stages on
+the routed base databases of both levels. The base RTL and scripts stay as
+they are, so that make still rebuilds the base revision. The RTL changes are
+patches applied to a copy of the RTL, whose synthesis is the reference that
+the changed netlists are proved against. Outline, block pins, power grid,
+clock tree and SRAM placement are frozen. New flops take the clock from an
+existing leaf net of the tree beside them and are stitched into an existing
+scan chain next to them.
+
+The base provides for both changes. The compare operand of the grant loop is
+a register of its own (``head_compare`` in ``eca_res_queue``), address 0x48
+reads zero, the slice marks the dropped credit (``credit_drop`` in
+``eca_credit``), and each slice keeps two spare pin positions on its north
+edge, between ``free_inc`` and ``scan_out``.
+
+Grant reserve (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~
+
+A targeted slice is granted only when its free count is at least the slot
+count plus 2. The head register loads ``head_compare`` with the slot count
+plus 2, while ``head_decrement``, the per-tag counts in the slices and the
+tracker's outstanding count keep the slot count. The add sits between the
+queue entries and the head register, off the one-cycle loop, which still
+compares a free count with a register. A grant at one edge lowers the count
+that the next head compares at the next edge, as in the base.
+
+A slot count of 0 or above ``SLOTS`` - 2 (126) is a count error. It is
+answered by the existing rule: the sequence advances, the entry opens with
+no export outstanding, nothing is granted and ``ERROR.COUNT`` is set. So
+every legal request can be granted once its slices are empty, and none
+waits for ever. The change is the D logic of ``head_compare``, of
+``head_count_error`` and of ``head_outstanding`` (forced to zero on the new
+errors), all in the top.
+
+Credit error flag (ECO 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice keeps a sticky flag that is set when a credit names a slot that
+is not sent, which is the credit that the base drops. The register port's
+clear reaches the slice one cycle after the access, so the drop sets the
+flag both in its own cycle and, through a register (``drop_seen``), in the
+next one. A write then clears exactly the errors that a read at the same
+access returns, and a drop that meets the clear leaves the flag set:
+
+.. code-block:: none
+
+   drop_seen    <= !core_rst_n ? 0 : credit_drop
+   credit_error <= !core_rst_n ? 0 : (credit_error & !credit_error_clear) | credit_drop | drop_seen
+
+The slice gains the output ``credit_error`` and the input
+``credit_error_clear`` at its two spare north pin positions, in that order
+from west to east. In the top, register 0x48 (``CREDIT_ERROR``) reads the
+eight flags in bits 7:0. A write of one to bit *i* sets the clear register
+of slice *i* for one cycle after the access. Eight clear registers, one a slice, are
+placed by the slice's north pins. The read passes over the existing
+register crossing, in the read data holding register, so the change adds no
+crossing. ``ID`` reads version 0x02 in the ECO revision.
+
+A core reset clears the flags and the clear registers. A register reset
+leaves them, as it leaves every ``core_clk`` register.
+
+The flag's path runs from the slice's credit register at its south edge to
+a flop near its north pins, then over up to 300 um of the top band to the
+register block's read multiplexer, in core cycles of 1.25 ns.
+
+Sizes
+~~~~~
+
+ECO 1 adds an incrementer of 7 bits, a compare of the count with 127 and
+128, and eleven gates on ``head_outstanding``, about 40 cells in the top. ECO
+2 adds two flops and three gates in each slice, and in the top eight flops,
+an address decode and sixteen gates, about 50 cells with buffers. Both stay
+far below the specification's 400 cells per level.
