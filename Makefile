@@ -10,6 +10,7 @@ EQ_NETLIST_eca_top = $(BUILD)/eca_top/place/eca_top.v
 EQ_IGNORED_CELLS_eca_slice = TAPCELL_ASAP7_75t_R
 EQ_IGNORED_CELLS_eca_top = TAPCELL_ASAP7_75t_R
 
+include flow/eco.mk
 -include tools/synth.mk tools/sim.mk tools/equivalence.mk tools/tools.mk
 include scripts/checks.mk
 include model/model.mk

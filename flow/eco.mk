@@ -1,0 +1,46 @@
+eco_default_goal := $(.DEFAULT_GOAL)
+
+ECO_SRC := build/eco/src
+ECO_TREES := rtl model tb sim
+ECO_BENCH_DIR := build/eco/bench
+
+# the RTL patches first, then the model's, then the testbench's
+ECO_PATCHES = eco/grant_reserve.patch eco/credit_error.patch eco/model_grant_reserve.patch \
+  $(sort $(wildcard eco/bench*.patch))
+
+# taps of the layout netlists carry no logic
+EQ_IGNORED_CELLS_eca_slice_eco = TAPCELL_ASAP7_75t_R
+EQ_IGNORED_CELLS_eca_top_eco = TAPCELL_ASAP7_75t_R
+
+ECO_BENCH_RUNS ?= workload.1 grant.1 credit.1 core_reset.1 reg_reset.1 errors.1 registers.1 stall.1 \
+  slots.1 random.1 random.2 reserve.1 reserve_next.1 reserve_count.1 credit_error.1 credit_error_edge.1 \
+  credit_error_reset.1
+
+# patched copy of the sources
+$(ECO_SRC)/key: FORCE
+	$(call write_key,$(ECO_PATCHES) $(shell find $(ECO_TREES) -type f))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/key
+	@rm -f $@
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_TREES))
+	cp -r $(ECO_TREES) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$patch > $(ECO_SRC)/patch.log 2>&1 || { cat $(ECO_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# testbench and protocol model of the ECO revision, run inside the copy
+bench-eco: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(CURDIR)/tools/sim.mk bench \
+	  BENCH_DIR=$(abspath $(ECO_BENCH_DIR)) BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+model-eco: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f model/model.mk model-eco MODEL_BUILD=../model
+
+.PHONY: eco-src bench-eco model-eco
+
+.DEFAULT_GOAL := $(eco_default_goal)
