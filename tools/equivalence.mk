@@ -6,16 +6,25 @@ EQ_WALL_S = 1800
 EQ_NETLIST_eca_slice ?= build/eca_slice/synth/eca_slice.v
 EQ_NETLIST_eca_top ?= build/eca_top/synth/eca_top.v
 
+# an ECO level proves ECO_NETLIST when it is given, such as the layout's final netlist
+EQ_NETLIST_eca_slice_eco ?= $(or $(ECO_NETLIST),build/eca_slice_eco/synth/eca_slice.v)
+EQ_NETLIST_eca_top_eco ?= $(or $(ECO_NETLIST),build/eca_top_eco/synth/eca_top.v)
+
 EQ_COMMA := ,
 EQ_SPACE := $(subst ,, )
 
 EQ_CLOCKS_eca_slice = core_clk
 EQ_CLOCKS_eca_top = core_clk reg_clk
 EQ_BOXES_eca_top = --blackbox eca_slice
+EQ_CLOCKS_eca_slice_eco = $(EQ_CLOCKS_eca_slice)
+EQ_CLOCKS_eca_top_eco = $(EQ_CLOCKS_eca_top)
+EQ_BOXES_eca_top_eco = $(EQ_BOXES_eca_top)
 
 # cells of a layout netlist that carry no logic, such as taps and fill
 EQ_IGNORED_CELLS_eca_slice ?=
 EQ_IGNORED_CELLS_eca_top ?=
+EQ_IGNORED_CELLS_eca_slice_eco ?=
+EQ_IGNORED_CELLS_eca_top_eco ?=
 
 # The checker refuses inputs in its working folder and any path through a
 # link, and build/ is one, so it runs in the real folder with in/ below it.
@@ -24,13 +33,13 @@ EQ_IGNORED_CELLS_eca_top ?=
 # reports x values (arms that the RTL leaves open), an x may stand for
 # either value, as the reference writer asks.
 define equiv_rules
-build/$(1)/equiv/passed: $$(EQ_NETLIST_$(1)) build/$(1)/synth/$(1).v tools/equivalence.mk
+build/$(1)/equiv/passed: $$(EQ_NETLIST_$(1)) build/$(1)/synth/$(2).v tools/equivalence.mk $(3)
 	rm -rf build/$(1)/equiv
 	mkdir -p build/$(1)/equiv/in
 	@echo "equivalence of $$(EQ_NETLIST_$(1)) with the RTL of $(1)"
 	@set -e; \
 	work=$$$$(realpath build/$(1)/equiv); \
-	gatesyn ref --top $(1) $$$$(sed 's/^/--lib /' build/$(1)/synth/libs.txt) $$(EQ_BOXES_$(1)) \
+	gatesyn ref --top $(2) $$$$(sed 's/^/--lib /' build/$(1)/synth/libs.txt) $$(EQ_BOXES_$(1)) \
 	    --remove-port scan_out --findings $$$$work/in/ref.findings --threads $$(EQ_THREADS) \
 	    -o $$$$work/in/ref.v $$(SYNTH_SOURCES_$(1)) > $$$$work/ref.log 2>&1 \
 	    || { tail -5 $$$$work/ref.log; exit 1; }; \
@@ -44,8 +53,8 @@ build/$(1)/equiv/passed: $$(EQ_NETLIST_$(1)) build/$(1)/synth/$(1).v tools/equiv
 	    echo "input_paths:"; \
 	    echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	    echo "verilog_design1_top: '$(1)'"; \
-	    echo "verilog_design2_top: '$(1)'"; \
+	    echo "verilog_design1_top: '$(2)'"; \
+	    echo "verilog_design2_top: '$(2)'"; \
 	    echo "liberty_files: [$$$$(sed "s/.*/'&'/" build/$(1)/synth/libs.txt | paste -sd, -)]"; \
 	    echo "mode: replace"; \
 	    echo "golden_x: $$$$golden_x"; \
@@ -68,9 +77,15 @@ build/$(1)/equiv/passed: $$(EQ_NETLIST_$(1)) build/$(1)/synth/$(1).v tools/equiv
 equiv-$(1): build/$(1)/equiv/passed
 endef
 
+$(foreach level,eca_slice eca_top,$(eval $(call equiv_rules,$(level),$(level))))
 
-$(foreach level,eca_slice eca_top,$(eval $(call equiv_rules,$(level))))
+# An ECO level's proof is keyed on the path and content of its netlist, because
+# ECO_NETLIST can name an older file than the last one proved.
+$(foreach level,eca_slice_eco eca_top_eco,$(eval $(call equiv_rules,$(level),$(level:_eco=),build/$(level)/equiv.key)))
+
+build/eca_slice_eco/equiv.key build/eca_top_eco/equiv.key: build/%/equiv.key: FORCE
+	$(call write_key,$(EQ_NETLIST_$*) $(SYNTH_SOURCES_$*))
 
 equiv: equiv-eca_slice equiv-eca_top
 
-.PHONY: equiv equiv-eca_slice equiv-eca_top
+.PHONY: equiv equiv-eca_slice equiv-eca_top equiv-eca_slice_eco equiv-eca_top_eco

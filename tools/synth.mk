@@ -3,34 +3,49 @@ SYNTH_THREADS = 4
 SYNTH_SOURCES_eca_slice = rtl/pkg/eca_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)
 SYNTH_SOURCES_eca_top = $(SYNTH_SOURCES_eca_slice) $(wildcard rtl/top/*.sv)
 
+# The ECO revision is synthesized from the patched copy with the base
+# constraints. The ECO slice's own source the base files from the folder above
+# theirs, which the script's SDC reader refuses, and they add only the budgets
+# of its two new ports.
+SYNTH_SOURCES_eca_slice_eco = $(ECO_SRC)/rtl/pkg/eca_pkg.sv $(wildcard $(ECO_SRC)/rtl/common/*.sv) \
+  $(wildcard $(ECO_SRC)/rtl/slice/*.sv)
+SYNTH_SOURCES_eca_top_eco = $(SYNTH_SOURCES_eca_slice_eco) $(wildcard $(ECO_SRC)/rtl/top/*.sv)
+
 # the top reads the slice's slow view once the slice has one, and keeps it
 # a black box until then
 SLICE_SLOW_LIB = build/eca_slice/views/eca_slice_slow.lib
 SYNTH_MACRO_LIB_eca_slice = -
 SYNTH_MACRO_LIB_eca_top = $(if $(wildcard $(SLICE_SLOW_LIB)),$(SLICE_SLOW_LIB),-)
+ECO_SLICE_SLOW_LIB = build/eca_slice_eco/views/eca_slice_slow.lib
+SYNTH_MACRO_LIB_eca_slice_eco = -
+SYNTH_MACRO_LIB_eca_top_eco = $(if $(wildcard $(ECO_SLICE_SLOW_LIB)),$(ECO_SLICE_SLOW_LIB),-)
 
 # gatesyn runs again when the content of its inputs changes, not their dates
 define synth_rules
 build/$(1)/synth/key: FORCE
-	$$(call write_key,tools/synth.tcl $$(wildcard constraints/$(1)_*.sdc) $$(SYNTH_SOURCES_$(1)) $$(filter-out -,$$(SYNTH_MACRO_LIB_$(1))))
+	$$(call write_key,tools/synth.tcl $$(wildcard constraints/$(2)_*.sdc) $$(SYNTH_SOURCES_$(1)) $$(filter-out -,$$(SYNTH_MACRO_LIB_$(1))))
 
-build/$(1)/synth/$(1).v: build/$(1)/synth/key
+build/$(1)/synth/$(2).v: build/$(1)/synth/key
 	mkdir -p build/$(1)/synth
 	find build/$(1)/synth -mindepth 1 ! -name key -delete
-	gatesyn tools/synth.tcl $(1) build/$(1)/synth $$(SYNTH_THREADS) constraints/$(1)_func.sdc \
+	gatesyn tools/synth.tcl $(2) build/$(1)/synth $$(SYNTH_THREADS) constraints/$(2)_func.sdc \
 	    $$(SYNTH_MACRO_LIB_$(1)) $$(SYNTH_SOURCES_$(1)) > build/$(1)/synth/synth.log 2>&1 \
 	    || { tail -20 build/$(1)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-04[02]' build/$(1)/synth/synth.log || true
 
-build/$(1)/synth/$(1).cells.txt: build/$(1)/synth/$(1).v
+build/$(1)/synth/$(2).cells.txt: build/$(1)/synth/$(2).v
 	test -s $$@
 	cat $$@
 
-synth-$(1): build/$(1)/synth/$(1).v build/$(1)/synth/$(1).cells.txt
+synth-$(1): build/$(1)/synth/$(2).v build/$(1)/synth/$(2).cells.txt
 endef
 
-$(foreach level,eca_slice eca_top,$(eval $(call synth_rules,$(level))))
+$(foreach level,eca_slice eca_top,$(eval $(call synth_rules,$(level),$(level))))
+$(eval $(call synth_rules,eca_slice_eco,eca_slice))
+$(eval $(call synth_rules,eca_top_eco,eca_top))
+
+build/eca_slice_eco/synth/key build/eca_top_eco/synth/key: $(ECO_SRC)/applied
 
 synth: synth-eca_slice synth-eca_top
 
-.PHONY: synth synth-eca_slice synth-eca_top
+.PHONY: synth synth-eca_slice synth-eca_top synth-eca_slice_eco synth-eca_top_eco
