@@ -179,6 +179,7 @@ ci:
 
 .PHONY: ci
 -include flow/eca_top/stages.mk
+include flow/eco_layout.mk
 
 # every level from its sources to GDS, the sign-off command on each, then the
 # project's own checks on the final layouts; every part runs, and any failure

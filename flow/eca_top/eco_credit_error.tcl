@@ -1,0 +1,138 @@
+source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/lib/reports.tcl
+source $flow_dir/lib/clock.tcl
+source $flow_dir/eco/eco.tcl
+
+open_routing_stage
+set_kit_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+eco_start
+set block [eco_block]
+
+proc flop {name} {
+  return [eco_inst "$name\$_DFF_P_"]
+}
+proc qn {name} {
+  return [eco_pin_net "$name\$_DFF_P_" QN]
+}
+set reset_root [output_net [eco_inst u_core_reset.u_bypass]]
+set enable_root [[$block findBTerm scan_en] getNet]
+
+# register side: the write data bits 3 to 7, which the base leaves out,
+# join the request holding register on its own gated clock and chain
+set holding [flop {u_csr_front.cross_wdata[2]}]
+lassign [eco_location $holding] x y
+set added {}
+foreach bit {3 4 5 6 7} {
+  set port [[$block findBTerm "csr_wdata\[$bit\]"] getNet]
+  set buffered [eco_net "eco_csr_wdata${bit}_buffered"]
+  lassign [eco_port_location "csr_wdata\[$bit\]"] px py
+  eco_cell "eco_csr_wdata${bit}_input" BUFx2_ASAP7_75t_R [list $px [expr {$py - 1.0}]] [list A $port Y $buffered]
+  lappend added [eco_cell "u_csr_front.cross_wdata\[$bit\]\$_DFF_P_" SDFHx1_ASAP7_75t_R [list $x $y] \
+    [list CLK [eco_pin_net "u_csr_front.cross_wdata\[2\]\$_DFF_P_" CLK] D $buffered \
+      SE [eco_pin_net "u_csr_front.cross_wdata\[2\]\$_DFF_P_" SE]]]
+}
+eco_join_chain $holding $added
+
+# core side: address 0x48 and 0x00 from the held request
+lassign [eco_location [eco_inst u_csr_regs.u_read_gate.u_icg]] x y
+set here [list $x $y]
+set address_n {}
+foreach bit {0 1 2 3 4 5 6 7} {
+  lappend address_n [qn "u_csr_front.cross_addr\[$bit\]"]
+}
+set read_n [qn u_csr_front.cross_write]
+proc gate {name master location pins} {
+  set net [eco_net $name]
+  eco_cell $name $master $location [concat $pins [list Y $net]]
+  return $net
+}
+set bits_6_3 [gate eco_address_bits_6_3 NOR2x1_ASAP7_75t_R $here [list A [lindex $address_n 6] B [lindex $address_n 3]]]
+set zeros_high [gate eco_address_zeros_high AND4x1_ASAP7_75t_R $here [list A [lindex $address_n 7] \
+  B [lindex $address_n 5] C [lindex $address_n 4] D [lindex $address_n 2]]]
+set zeros_low [gate eco_address_zeros_low AND3x1_ASAP7_75t_R $here [list A [lindex $address_n 1] \
+  B [lindex $address_n 0] C $bits_6_3]]
+set at_credit_error [gate eco_address_credit_error AND2x2_ASAP7_75t_R $here [list A $zeros_high B $zeros_low]]
+set read_credit_error [gate eco_read_credit_error AND2x2_ASAP7_75t_R $here [list A $at_credit_error B $read_n]]
+set id_high [gate eco_address_id_high AND4x1_ASAP7_75t_R $here [list A [lindex $address_n 7] \
+  B [lindex $address_n 6] C [lindex $address_n 5] D [lindex $address_n 4]]]
+set id_low [gate eco_address_id_low AND4x1_ASAP7_75t_R $here [list A [lindex $address_n 3] \
+  B [lindex $address_n 2] C [lindex $address_n 1] D [lindex $address_n 0]]]
+set read_id_n [gate eco_read_id_n NAND3x1_ASAP7_75t_R $here [list A $id_high B $id_low C $read_n]]
+
+# ID version 0x02: bit 8 low and bit 9 high on a read of address 0
+set rdata8 [flop {u_csr_regs.cross_rdata[8]}]
+set base8 [eco_pin_net {u_csr_regs.cross_rdata[8]$_DFF_P_} D]
+eco_connect $rdata8 D [gate eco_version_bit8 AND2x2_ASAP7_75t_R $here [list A $base8 B $read_id_n]]
+set rdata9 [flop {u_csr_regs.cross_rdata[9]}]
+set base9 [eco_pin_net {u_csr_regs.cross_rdata[9]$_DFF_P_} D]
+set base9_n [gate eco_version_bit9_base_n INVx1_ASAP7_75t_R $here [list A $base9]]
+eco_connect $rdata9 D [gate eco_version_bit9 NAND2x1_ASAP7_75t_R $here [list A $base9_n B $read_id_n]]
+
+# write of one clears: access, a write, address 0x48, out of reset
+set access [[[eco_inst u_csr_regs.u_read_gate.u_icg] findITerm ENA] getNet]
+set write [gate eco_write INVx1_ASAP7_75t_R $here [list A $read_n]]
+set reset [eco_tree_net $reset_root 0 $x $y]
+set write_credit_error_n [gate eco_write_credit_error_n NAND4xp75_ASAP7_75t_R $here [list A $at_credit_error \
+  B $access C $reset D $write]]
+
+# per slice: the clear register by the slice's north pins, and the flag into
+# the read data
+for {set slice 0} {$slice < 8} {incr slice} {
+  set inst [eco_inst "g_slice\[$slice\].u_slice"]
+  set flag_pin [$inst findITerm credit_error]
+  set clear_pin [$inst findITerm credit_error_clear]
+  lassign [$clear_pin getAvgXY] found cx cy
+  set pin_x [ord::dbu_to_microns $cx]
+  set pin_y [expr {[ord::dbu_to_microns $cy] + 2.0}]
+  set wdata_n [qn "u_csr_front.cross_wdata\[$slice\]"]
+  set clear_next [gate "eco_credit_error_clear_next$slice" NOR2x1_ASAP7_75t_R $here \
+    [list A $write_credit_error_n B $wdata_n]]
+  set clear_flop [eco_cell "u_csr_regs.credit_error_clear\[$slice\]\$_SDFF_PP0_" SDFHx1_ASAP7_75t_R \
+    [list $pin_x $pin_y] [list CLK [eco_leaf_near_mean $pin_x $pin_y 80] D $clear_next \
+      SE [eco_tree_net $enable_root 0 $pin_x $pin_y]]]
+  set clear [eco_net "eco_credit_error_clear$slice"]
+  eco_cell "eco_credit_error_clear_out$slice" INVx2_ASAP7_75t_R [list $pin_x $pin_y] \
+    [list A [eco_flop_output $clear_flop] Y $clear]
+  eco_connect $inst credit_error_clear $clear
+  eco_join_chain [eco_chain_link_near $pin_x $pin_y [list $clear_flop]] [list $clear_flop]
+
+  set flag [eco_net "eco_credit_error$slice"]
+  eco_connect $inst credit_error $flag
+  set rdata [flop "u_csr_regs.cross_rdata\[$slice\]"]
+  set base [eco_pin_net "u_csr_regs.cross_rdata\[$slice\]\$_DFF_P_" D]
+  eco_connect $rdata D [gate "eco_read_data$slice" AO21x1_ASAP7_75t_R [eco_location $rdata] \
+    [list A1 $read_credit_error A2 $flag B $base]]
+}
+
+# only the new cells move; the long new wires get buffers, and the new paths
+# hold repair, with the start cells and nets left alone
+eco_legalize 3.0
+eco_fence_start_cells
+estimate_parasitics -placement
+repair_design
+eco_legalize 3.0
+estimate_parasitics -placement
+report_corner_slacks {slow fast}
+repair_timing -hold -hold_margin $hold_margin
+eco_legalize 3.0
+filler_placement $fill_cells
+check_placement
+
+set route_options [list -output_drc $stage_dir/drc.rpt -droute_end_iter $route_iterations \
+  -droute_time_limit $route_time_limit -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+set violations [eco_route $route_options]
+if {$violations > 0} {
+  detailed_route {*}$route_options
+  set violations [detailed_route_num_drvs]
+}
+if {$violations > 0} {
+  write_db $stage_dir/failed.odb
+  fail "the ECO's routing left $violations violations"
+}
+global_connect
+check_placement
+check_supplies
+report_corner_slacks {slow fast}
+eco_report credit_error
+save_stage
