@@ -28,7 +28,7 @@ SCAN_MODELS_eca_top =
 XSTATE_FILES = $(SIM_RTL_FILES) tb/eca_xcheck_tb.sv
 BAD_DIR := $(CHECKS_DIR)/bad
 
-.PHONY: checks checks-bad check-flat-timing check-flat-timing-bad check-slvt check-scan check-utilization check-channels check-ir-sum \
+.PHONY: checks checks-bad check-flat-timing check-flat-timing-eco report-hold-endpoints check-flat-timing-bad check-slvt check-scan check-utilization check-channels check-ir-sum \
   check-cell-count check-xstate $(foreach level,eca_slice eca_top,check-slvt-$(level) check-scan-$(level)) \
   check-slvt-bad check-utilization-bad check-channels-bad check-ir-sum-bad check-cell-count-bad \
   check-xstate-bad check-scan-bad
@@ -136,19 +136,40 @@ check-scan-bad: tests/cases/scan_cut.sed
 	@! cmp -s $(CHECK_NETLIST_eca_slice) $(BAD_DIR)/scan_cut.v || { echo "the edit left the netlist as it was"; exit 1; }
 	$(call expect_fail,( $(call scan_command,eca_slice,$(BAD_DIR)/scan,$(BAD_DIR)/scan_cut.v,--reference $(CHECK_NETLIST_eca_slice)) ),check-scan,scan shift)
 
-# flat timing over both levels' final netlists and SPEF, one mode and corner a session
-flat_run = MODE=$(1) CORNER=$(2) REPORT_DIR=$(3) SDC=$(4) TOP_NETLIST=$(BUILD)/eca_top/final/eca_top.v \
-	TOP_SPEF=$(BUILD)/eca_top/final/eca_top_$(2).spef SLICE_NETLIST=$(BUILD)/eca_slice/final/eca_slice.v \
-	SLICE_SPEF=$(BUILD)/eca_slice/final/eca_slice_$(2).spef $(PNR_RUN) scripts/flat_timing.tcl > $(3)/flat_$(1)_$(2).log 2>&1
+# flat timing over both levels' final netlists and SPEF, one mode and corner a session;
+# the fifth and sixth arguments name the final folders of the top and the slice
+flat_run = MODE=$(1) CORNER=$(2) REPORT_DIR=$(3) SDC=$(4) TOP_NETLIST=$(or $(5),$(BUILD)/eca_top/final)/eca_top.v \
+	TOP_SPEF=$(or $(5),$(BUILD)/eca_top/final)/eca_top_$(2).spef \
+	SLICE_NETLIST=$(or $(6),$(BUILD)/eca_slice/final)/eca_slice.v \
+	SLICE_SPEF=$(or $(6),$(BUILD)/eca_slice/final)/eca_slice_$(2).spef $(PNR_RUN) scripts/flat_timing.tcl > $(3)/flat_$(1)_$(2).log 2>&1
 
-check-flat-timing:
-	@rm -rf $(CHECKS_DIR)/flat && mkdir -p $(CHECKS_DIR)/flat
+define flat_timing_rule
+$(1):
+	@rm -rf $(CHECKS_DIR)/$(2) && mkdir -p $(CHECKS_DIR)/$(2)
 	@status=0; for mode in func shift; do for corner in slow fast; do \
-	  $(call flat_run,$$mode,$$corner,$(CHECKS_DIR)/flat,constraints/eca_top_$$mode.sdc) || status=1; \
-	  cat $(CHECKS_DIR)/flat/flat_$${mode}_$$corner.txt 2>/dev/null || tail -3 $(CHECKS_DIR)/flat/flat_$${mode}_$$corner.log; \
+	  $$(call flat_run,$$$${mode},$$$${corner},$(CHECKS_DIR)/$(2),constraints/eca_top_$$$${mode}.sdc,$(3),$(4)) || status=1; \
+	  cat $(CHECKS_DIR)/$(2)/flat_$$$${mode}_$$$${corner}.txt 2>/dev/null || tail -3 $(CHECKS_DIR)/$(2)/flat_$$$${mode}_$$$${corner}.log; \
 	done; done; \
-	if [ $$status -eq 0 ]; then echo "PASS flat timing: setup and hold met in func and shift at slow and fast"; \
-	else echo "FAIL flat timing: a miss or a failed session, reports in $(CHECKS_DIR)/flat"; exit 1; fi
+	if [ $$$$status -eq 0 ]; then echo "PASS flat timing$(5): setup and hold met in func and shift at slow and fast"; \
+	else echo "FAIL flat timing$(5): a miss or a failed session, reports in $(CHECKS_DIR)/$(2)"; exit 1; fi
+endef
+
+$(eval $(call flat_timing_rule,check-flat-timing,flat,,,))
+$(eval $(call flat_timing_rule,check-flat-timing-eco,flat-eco,$(BUILD)/eca_top_eco/final,$(BUILD)/eca_slice_eco/final, of the ECO revision))
+
+# the twenty worst hold ends at the fast corner, of the top alone (with the
+# slice's timing view) and flat, each with its class
+hold_run = SCOPE=$(1) MODE=$(2) CORNER=fast COUNT=20 SDC=constraints/eca_top_$(2).sdc \
+	TOP_NETLIST=$(BUILD)/eca_top/final/eca_top.v TOP_SPEF=$(BUILD)/eca_top/final/eca_top_fast.spef \
+	SLICE_LIB=$(BUILD)/eca_slice/views/eca_slice_fast.lib SLICE_NETLIST=$(BUILD)/eca_slice/final/eca_slice.v \
+	SLICE_SPEF=$(BUILD)/eca_slice/final/eca_slice_fast.spef $(PNR_RUN) scripts/hold_endpoints.tcl > $(3) 2>&1
+
+report-hold-endpoints:
+	@rm -rf $(CHECKS_DIR)/hold && mkdir -p $(CHECKS_DIR)/hold
+	@for scope in top flat; do for mode in func shift; do \
+	  $(call hold_run,$$scope,$$mode,$(CHECKS_DIR)/hold/$${scope}_$$mode.log) || { tail -5 $(CHECKS_DIR)/hold/$${scope}_$$mode.log; exit 1; }; \
+	  echo "== $$scope, $$mode"; sed -n '/^rank/,$$p' $(CHECKS_DIR)/hold/$${scope}_$$mode.log; \
+	done; done
 
 # the same constraints at a 900 ps period
 check-flat-timing-bad:
