@@ -88,7 +88,10 @@ def main():
                 top.shapes(drawn).insert(shape)
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    layout.write(str(args.out))
+    # no timestamps, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(args.out), options)
     print(f"stream_gds: {args.out} with {layout.cells()} cells, top {args.top}")
 
 

@@ -78,7 +78,10 @@ def main():
 
     if errors > 0:
         sys.exit(f"stream: {errors} faults, no GDS written")
-    output.write(arguments.out)
+    # no timestamps, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    output.write(arguments.out, options)
     print(f"stream: wrote {arguments.out} with {output.cells()} cells")
 
 
