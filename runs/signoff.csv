@@ -13,7 +13,7 @@ eca_slice,excepted_endpoints,0
 eca_slice,exceptions,4
 eca_slice,hold_slack_ns,0.012325
 eca_slice,period_ns,1.25
-eca_slice,power_mw,44.1413
+eca_slice,power_mw,26.9413
 eca_slice,setup_slack_ns,0.15836
 eca_slice,synth_cells,19358
 eca_slice,timed_endpoints,28432
@@ -25,16 +25,16 @@ eca_top,bench_export_rate_pct,100
 eca_top,bench_grant_rate_pct,100
 eca_top,bench_workload_end_ns,2574
 eca_top,bench_workload_start_ns,559
-eca_top,cell_area_um2,2933.29
+eca_top,cell_area_um2,3204.89
 eca_top,core_area_um2,121634
 eca_top,die_area_um2,122886
 eca_top,excepted_endpoints,912
 eca_top,exceptions,12
-eca_top,hold_slack_ns,0.002291
+eca_top,hold_slack_ns,0.01665
 eca_top,max_delays_ns,6.25
 eca_top,period_ns,1.25
-eca_top,power_mw,358.341
-eca_top,setup_slack_ns,0.093474
+eca_top,power_mw,5.39445
+eca_top,setup_slack_ns,0.03791
 eca_top,synth_cells,10758
 eca_top,timed_endpoints,27186
-eca_top,wire_length_um,382575
+eca_top,wire_length_um,386034
