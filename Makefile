@@ -193,3 +193,4 @@ signoff: final-eca_slice views-eca_slice final-eca_top
 	exit $$status
 
 .PHONY: signoff
+include scripts/handoff.mk

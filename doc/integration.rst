@@ -76,8 +76,162 @@ bumps to the slice pins and the top's cells.
 Views
 -----
 
-The hand-off holds, for the base and ECO revisions of each level: GDS, LEF,
-Liberty at the slow, typical and fast corners, the final netlist, SPEF and
-the SDC of each mode, all built by make. At this stage the slice's LEF and
-Liberty are written from its placed database for the top's placement only,
-and the routed views are not built yet.
+The hand-off views of both levels are built by ``make handoff`` into
+``build/handoff/<revision>/<level>/``, one folder for each revision in
+``HANDOFF_REVISIONS`` (``base`` and ``eco``). ``make handoff-base`` builds the
+base revision alone. The base revision is read from ``build/eca_slice`` and
+``build/eca_top`` and the ECO revision from ``build/eca_slice_eco`` and
+``build/eca_top_eco``, with the revision's own constraints where
+``constraints/<revision>`` holds them. The rule reads each final layout as
+it stands and never starts the flow, so the layouts must be built first. It
+stops when an input is missing, when a session of the router fails or when
+one of the checks below fails. ``MANIFEST.txt`` in each revision's folder
+lists every file with its size in bytes and its SHA-256. The rule's
+sessions are in ``scripts/handoff_views.tcl`` and its checks in
+``scripts/handoff_check.py`` and ``scripts/pin_order.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made by
+     - Corners or modes
+     - Compared with
+     - For the integrator
+   * - netlist, ``<level>.v``
+     - a copy of the final stage's netlist
+     -
+     - the signal pins of the final DEF
+     - Fillers are left out, and so are the slice's decaps and the top's
+       taps. The slice's netlist keeps its taps, which carry no logic. The
+       top instantiates ``eca_slice`` eight times, so both netlists are read
+       together.
+   * - abstract, ``<level>.lef``
+     - The slice's is a copy of the routed view that the top was built
+       with. The top's is written by ``write_abstract_lef`` in a session of
+       its own on the final database.
+     -
+     - the layer and rectangle of every signal pin in the final DEF
+     - Each abstract blocks every layer that its level uses over the whole
+       outline, M1 to M6 in the slice and M1 to M9 in the top. Signal pins
+       lie on the edges on M5 and M7. VDD and VSS are the M6 straps of the
+       slice and the M9 straps of the top.
+   * - timing model, ``<level>_<corner>.lib``
+     - ``write_timing_model`` in one session for each corner, on the final
+       database with that corner's SPEF and the functional constraints
+       without port drivers. The top's session reads the slice's model of
+       the same corner.
+     - slow, typical, fast
+     - the DEF's pins, the views that the top was built with (slice), and
+       the worst setup path between registers in the final stage
+     - The models describe the functional mode. Their inputs are
+       characterized from a port with no driver, so the chip times its own
+       drivers. The router leaves path exceptions with ``-through`` or
+       ``-to`` out of a model and warns of it in the top's sessions, so the
+       top's models can be tighter than its layout.
+   * - GDS, ``<level>.gds``
+     - a copy of the final stage's GDS, which in the top already holds the
+       slice's layout as the cell ``eca_slice``
+     -
+     - the cell list of the top's GDS, read with KLayout, and the slice's
+       own GDS
+     - The kit has no layout for ``fakeregfile_128x64``, so its 32
+       instances are empty cells that the SRAM's layout must fill.
+   * - parasitics, ``<level>_<corner>.spef``
+     - copies of the final stage's extraction, and for the top's typical
+       corner an extraction in a session of its own on the final database
+     - slow, typical, fast
+     - the slow corner's file of the same level
+     - The kit has one set of extraction rules. Each file holds one level,
+       so the slice's file is read into every ``eca_slice`` instance of the
+       top (``read_spef -path``).
+   * - constraints, ``<level>_<mode>.sdc``
+     - ``write_sdc`` in one session for each mode, after the mode's source
+       constraints are read on the final database with its slow and fast
+       SPEF. They are written, not copied, because the source files take
+       their port budgets from a procedure that the sign-off command provides.
+     - func, shift
+     - the worst slacks with the source constraints, after the written
+       file is read back on the same layout
+     - Port delays count from the clock pin of one register of each clock,
+       near the mean clock arrival at both corners (``-reference_pin``).
+       Sign-off picks that register at each corner, so its slacks can
+       differ by a few picoseconds. The driving cell names the slow
+       library.
+   * - pin order, ``eca_top_pins.csv``
+     - ``scripts/pin_order.py`` from the top's final DEF, with the edge, the
+       layer and the order along the edge from west to east of every signal
+       pin
+     -
+     - the crossbar's order
+     - The check holds backends 0 to 7 from west to east on the south edge
+       with ``bk_*`` and ``cr_*`` together, the export and reservation pins
+       between backends 3 and 4, the register port, clocks, resets and test
+       ports on the north edge, and LSB west in every bus except the scan
+       buses. The supply pins are given by the abstract.
+
+The base revision gave the results below. The slice's own sign-off on the
+same layout reported 158.4 ps of setup slack at the slow corner and
+12.3 ps of hold slack at the fast corner in the functional mode. The top's
+layout was rebuilt after its last sign-off, so its slacks are compared with
+the final stage only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Comparison
+     - ``eca_slice``
+     - ``eca_top``
+   * - netlist ports and LEF pins equal to the DEF's signal pins
+     - 620 of 620
+     - 2,876 of 2,876
+   * - LEF pin layers and rectangles equal to the DEF's
+     - 620 of 620
+     - 2,876 of 2,876
+   * - pins of each timing model
+     - 620
+     - 2,876
+   * - timing models against the views that the top was built with
+     - identical at every corner
+     -
+   * - minimum period of ``core_clk`` in the slow model
+     - 1,095.8 ps, which is 1,250 ps less the final stage's worst slack of
+       154.2 ps between registers
+     - 1,054.4 ps (``reg_clk`` 413.8 ps)
+   * - GDS cells
+     -
+     - 254 cells, ``eca_slice`` placed 8 times with the 278,171 shapes,
+       350,065 instances and box of its own GDS
+   * - typical and fast SPEF against the slow one
+     - identical
+     - fast identical, typical with equal total capacitance on all 24,468
+       nets and other resistor networks on 9
+   * - func constraints read back, setup and hold at slow
+     - 154.2 ps and 29.1 ps
+     - 34.4 ps and 43.5 ps
+   * - func constraints read back, setup and hold at fast
+     - 285.6 ps and 12.8 ps
+     - 341.0 ps and 17.3 ps
+   * - the final stage's slacks in the same order
+     - 154.2, 27.2, 285.5 and 12.8 ps
+     - 43.5, 43.5, 347.4 and 17.5 ps
+   * - shift constraints read back, setup and hold at slow
+     - 6,723.3 ps and 29.1 ps
+     - 256.0 ps and 43.5 ps
+   * - pin order
+     -
+     - 2,876 pins in the crossbar's order, 2,725 on the south edge and 151
+       on the north
+
+In the ECO revision the top's worst setup path in the final stage runs
+between registers, and the minimum period of ``core_clk`` in its slow model
+is 1,217.3 ps, exactly 1,250 ps less that path's slack.
+
+The top's typical extraction is made with the typical libraries alone,
+because the extraction moves a few values with the libraries loaded. It
+differs from the slow file only in the resistor networks of 9 nets. Each
+check is seen to fail on a spoiled input with ``make handoff-bad``. The pin
+order check rejects the top's DEF with ``bk_valid[3]`` and ``bk_valid[4]``
+swapped (3 faults), the GDS check rejects a copy of the top's GDS with the
+``eca_slice`` cell emptied, and the comparison rejects an abstract with
+``bk_valid[0]`` moved 100 um east.
