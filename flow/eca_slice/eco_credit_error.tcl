@@ -96,8 +96,8 @@ read_constraints $::env(SDC)
 set_kit_rc
 check_constraints_complete
 
-# only new cells move, into fill taken out around them
-eco_legalize 3.0
+# new cells take free places in the fill; only they move
+eco_legalize
 check_placement
 
 # The clear's budget lets it arrive at the mean clock arrival, so it gets
@@ -118,7 +118,7 @@ while {[get_property [lindex [find_timing_paths -from [get_ports credit_error_cl
       eco_connect [$iterm getInst] [[$iterm getMTerm] getName] $delayed
     }
   }
-  eco_legalize 3.0
+  eco_legalize
   estimate_parasitics -placement
 }
 puts "eco: the clear passes $stage delay cells"
@@ -128,7 +128,7 @@ eco_fence_start_cells
 set_dont_touch [get_nets [$flag_next getName]]
 report_corner_slacks {slow fast}
 repair_timing -hold -hold_margin $hold_margin
-eco_legalize 3.0
+eco_legalize
 filler_placement [concat $decap_cells $fill_cells]
 check_placement
 
@@ -139,4 +139,5 @@ check_supplies
 check_placement
 report_corner_slacks {slow fast}
 eco_report credit_error
+eco_finish
 save_stage

@@ -107,15 +107,15 @@ for {set slice 0} {$slice < 8} {incr slice} {
 
 # only the new cells move; the long new wires get buffers, and the new paths
 # hold repair, with the start cells and nets left alone
-eco_legalize 3.0
+eco_legalize
 eco_fence_start_cells
 estimate_parasitics -placement
 repair_design
-eco_legalize 3.0
+eco_legalize
 estimate_parasitics -placement
 report_corner_slacks {slow fast}
 repair_timing -hold -hold_margin $hold_margin
-eco_legalize 3.0
+eco_legalize
 filler_placement $fill_cells
 check_placement
 
@@ -135,4 +135,5 @@ check_placement
 check_supplies
 report_corner_slacks {slow fast}
 eco_report credit_error
+eco_finish
 save_stage

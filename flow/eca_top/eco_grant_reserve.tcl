@@ -81,8 +81,9 @@ for {set bit 0} {$bit < 11} {incr bit} {
   eco_connect $flop D $kept
 }
 
-# only the new cells move, into fill taken out around them
-eco_legalize 3.0
+# new cells take free places in the fill; only they move
+eco_legalize
 check_placement
 eco_report grant_reserve
+eco_finish
 save_stage

@@ -4,6 +4,7 @@
 set eco_cells {}
 set eco_touched {}
 set eco_fill_removed {}
+set eco_claimed [dict create]
 
 proc eco_block {} {
   return [ord::get_db_block]
@@ -266,12 +267,46 @@ proc eco_leaf_near_mean {x y radius} {
   return $best
 }
 
-# names of the start database's cells, taken before any edit
+# The start database's cells are locked for the whole stage, so that no
+# repair or legalization moves one; the free runs of fill along each row are
+# where new cells go.
 proc eco_start {} {
-  global eco_start_names
+  global eco_start_names eco_locked eco_free
   set eco_start_names [dict create]
+  set eco_locked {}
+  set eco_free [dict create]
   foreach inst [[eco_block] getInsts] {
     dict set eco_start_names [$inst getName] 1
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend eco_locked [$inst getName]
+    }
+    if {[string match FILLER_* [$inst getName]]} {
+      set box [$inst getBBox]
+      dict lappend eco_free [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  dict for {row spans} $eco_free {
+    set runs {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span x1 x2
+      if {[llength $runs] > 0 && [lindex $runs end 1] == $x1} {
+        lset runs end 1 $x2
+      } else {
+        lappend runs [list $x1 $x2]
+      }
+    }
+    dict set eco_free $row $runs
+  }
+}
+
+proc eco_finish {} {
+  global eco_locked
+  foreach name $eco_locked {
+    set inst [[eco_block] findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
@@ -286,40 +321,74 @@ proc eco_new_cells {} {
   return $found
 }
 
-# fill is taken out around each new cell and the start cells are locked, so
-# that only new cells are legalized
-proc eco_legalize {window} {
-  global eco_start_names eco_fill_removed
+# the free run of fill nearest a cell's wished place that it fits in; the
+# cell takes the run's west end, which is then no longer free
+proc eco_claim_place {inst} {
+  global eco_free eco_claimed
+  set width [[$inst getMaster] getWidth]
+  lassign [$inst getLocation] x y
+  set best ""
+  dict for {row runs} $eco_free {
+    set index 0
+    foreach run $runs {
+      lassign $run x1 x2
+      if {$x2 - $x1 >= $width} {
+        set place [expr {max($x1, min($x, $x2 - $width))}]
+        set distance [expr {abs($place - $x) + abs($row - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $row $index $place]
+        }
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    fail "eco: no free place for [$inst getName]"
+  }
+  lassign $best distance row index place
+  lassign [lindex [dict get $eco_free $row] $index] x1 x2
+  set site [ord::microns_to_dbu 0.054]
+  set place [expr {$x1 + (($place - $x1) / $site) * $site}]
+  set runs [lreplace [dict get $eco_free $row] $index $index]
+  if {$place + $width < $x2} {
+    set runs [linsert $runs $index [list [expr {$place + $width}] $x2]]
+  }
+  if {$place > $x1} {
+    set runs [linsert $runs $index [list $x1 $place]]
+  }
+  dict set eco_free $row $runs
+  $inst setLocation $place $row
+  dict set eco_claimed [$inst getName] 1
+}
+
+# new cells take free places, the fill under them goes, and the legalizer
+# moves only them, since every start cell is locked
+proc eco_legalize {} {
+  global eco_claimed eco_fill_removed
   set block [eco_block]
   set new [eco_new_cells]
-  set reach [ord::microns_to_dbu $window]
-  set rows [ord::microns_to_dbu 0.6]
+  foreach inst $new {
+    if {![dict exists $eco_claimed [$inst getName]]} {
+      eco_claim_place $inst
+    }
+  }
   set removed 0
   foreach inst $new {
-    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
     foreach other [$block getInsts] {
       if {![string match FILLER_* [$other getName]]} {
         continue
       }
-      lassign [$other getLocation] ox oy
-      if {abs($ox - $x) <= $reach && abs($oy - $y) <= $rows} {
+      set fill [$other getBBox]
+      if {[$fill xMin] < [$box xMax] && [$fill xMax] > [$box xMin] && [$fill yMin] < [$box yMax] \
+        && [$fill yMax] > [$box yMin]} {
         lappend eco_fill_removed [$other getName]
         odb::dbInst_destroy $other
         incr removed
       }
     }
   }
-  set states {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $eco_start_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      lappend states $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
   detailed_placement
-  foreach inst $states {
-    $inst setPlacementStatus PLACED
-  }
   puts "eco: [llength $new] new cells legalized, $removed fill cells taken out"
 }
 
