@@ -181,15 +181,18 @@ ci:
 -include flow/eca_top/stages.mk
 include flow/eco_layout.mk
 
-# every level from its sources to GDS, the sign-off command on each, then the
-# project's own checks on the final layouts; every part runs, and any failure
-# fails the target
-signoff: final-eca_slice views-eca_slice final-eca_top
+# every level of both revisions from its sources to GDS, the sign-off command on
+# each, then the project's own checks on the final layouts and flat timing of
+# both revisions; every part runs, and any failure fails the target
+signoff: final-eca_slice views-eca_slice final-eca_top eco-src eco-layout synth-eca_slice_eco synth-eca_top_eco
 	@status=0; \
 	signoff run signoff/eca_slice.toml || status=1; \
 	signoff run signoff/eca_top.toml || status=1; \
+	signoff run signoff/eca_slice_eco.toml || status=1; \
+	signoff run signoff/eca_top_eco.toml || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
-	$(MAKE) --no-print-directory check-flat-timing check-flat-timing-bad clock-levels-eca_top || status=1; \
+	$(MAKE) --no-print-directory -k checks-eco || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing check-flat-timing-eco check-flat-timing-bad clock-levels-eca_top || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -184,3 +184,18 @@ checks: check-slvt check-utilization check-channels check-ir-sum check-cell-coun
 
 checks-bad: check-slvt-bad check-utilization-bad check-channels-bad check-ir-sum-bad check-cell-count-bad \
   check-xstate-bad check-scan-bad
+
+# the same checks on the ECO revision's final layouts and sign-off reports
+ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks-eco CHECK_STAGE=final \
+	CHECK_DEF_eca_slice=$(BUILD)/eca_slice_eco/final/eca_slice.def CHECK_DEF_eca_top=$(BUILD)/eca_top_eco/final/eca_top.def \
+	CHECK_NETLIST_eca_slice=$(BUILD)/eca_slice_eco/final/eca_slice.v \
+	CHECK_NETLIST_eca_top=$(BUILD)/eca_top_eco/final/eca_top.v \
+	CHECK_SLICE_LEF=$(BUILD)/eca_slice_eco/views/eca_slice.lef \
+	CHECK_REPORT_eca_slice=$(BUILD)/signoff/eca_slice_eco/report.json \
+	CHECK_REPORT_eca_top=$(BUILD)/signoff/eca_top_eco/report.json \
+	XSTATE_FILES="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter rtl/%,$(SIM_RTL_FILES))) $(filter-out rtl/%,$(SIM_RTL_FILES)) $(ECO_SRC)/tb/eca_xcheck_tb.sv"
+
+checks-eco: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
+
+.PHONY: checks-eco
