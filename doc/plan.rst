@@ -340,12 +340,12 @@ plus 50 ps of top wire and buffer (675 ps for ``bk_*``, 700 ps for
 Hold margins
 ~~~~~~~~~~~~
 
-The slice's timing repair aims 15 ps above every hold limit, because flat
-timing reads hold inside a block a few picoseconds worse than the block's
-own run does. The top's repair aims 15 ps higher at the slices' clock pins
-only, since after its first rebuild it read the inputs into the slices
-8.5 ps better than sign-off did. Elsewhere in the top it aims 1 ps below
-zero, which leaves the ends that already meet hold without new buffers.
+The timing repair of both levels aims 15 ps above every hold limit, because
+flat timing reads hold inside a block a few picoseconds worse than the
+block's own run does. In the top this took the routed cell count from
+18,220 to 21,480, nearly all of it hold buffers on scan stitches in the band
+and on the register port's inputs, and raised the worst hold at FF from
+1.5 ps to 17.7 ps in flat timing (run r10).
 
 Grant loop
 ~~~~~~~~~~

@@ -61,8 +61,10 @@ pipeline model checks these latencies. A malformed reservation keeps only its
 class in the queue, so that its three forms share states.
 
 The model leaves out credits for slots that the backend does not hold, beats
-beyond a reservation (the drop path is exercised by beats of older waves), the
-register port and the ECO revisions.
+beyond a reservation (the drop path is exercised by beats of older waves) and
+the register port. The grant reserve of the ECO revision is modelled by a
+patch that make applies to a copy (``make model-eco``, see below); the
+credit error flag is left out, since it changes no protocol state.
 
 Pipeline model
 --------------
@@ -210,6 +212,15 @@ Run                              Result                          States      Tim
 
 A variant stops at its first error, and its count of states changes from run
 to run with the order in which the threads search.
+
+The ECO revision's protocol model runs at ``SLOTS`` = 4, the smallest size at
+which the reserve leaves a legal count (1 and 2), with counts above
+``SLOTS`` - 2 refused as malformed. It met no error, reached every cover
+point including a reservation that waits for the reserve, and explored
+7,153,744 states in about 150 s with four threads. With the reserve taken
+out of the grant rule it stops at "grant leaves less than the reserve free",
+and with counts above ``SLOTS`` - 2 accepted it stops in a deadlock, since
+such a count can never be granted.
 
 The longest wait of a reservation that has enough credits at the pins is three
 cycles, so it is granted on E0 + 4 and the spare cycle of the credit budget is
