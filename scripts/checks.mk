@@ -199,3 +199,19 @@ checks-eco: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
 
 .PHONY: checks-eco
+
+# worst setup and hold of the paths that the ECOs change, in both revisions
+eco_paths_run = CORNER=$(2) SDC=constraints/eca_top_func.sdc TOP_NETLIST=$(3)/eca_top.v TOP_SPEF=$(3)/eca_top_$(2).spef \
+	SLICE_NETLIST=$(4)/eca_slice.v SLICE_SPEF=$(4)/eca_slice_$(2).spef $(PNR_RUN) scripts/eco_paths.tcl \
+	> $(CHECKS_DIR)/eco-paths/$(1)_$(2).log 2>&1 || { tail -5 $(CHECKS_DIR)/eco-paths/$(1)_$(2).log; exit 1; }
+
+report-eco-paths:
+	@rm -rf $(CHECKS_DIR)/eco-paths && mkdir -p $(CHECKS_DIR)/eco-paths
+	@for corner in slow fast; do \
+	  $(call eco_paths_run,base,$$corner,$(BUILD)/eca_top/final,$(BUILD)/eca_slice/final); \
+	  $(call eco_paths_run,eco,$$corner,$(BUILD)/eca_top_eco/final,$(BUILD)/eca_slice_eco/final); \
+	done
+	@for revision in base eco; do echo "== $$revision"; \
+	  cat $(CHECKS_DIR)/eco-paths/$${revision}_slow.log $(CHECKS_DIR)/eco-paths/$${revision}_fast.log | grep -E '^(slow|fast) '; done
+
+.PHONY: report-eco-paths

@@ -121,10 +121,12 @@ check_placement
 
 set route_options [list -output_drc $stage_dir/drc.rpt -droute_end_iter $route_iterations \
   -droute_time_limit $route_time_limit -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+# a call ends when its violations stop falling, and the next goes on from its wires
 set violations [eco_route $route_options]
-if {$violations > 0} {
+for {set call 2} {$call <= 4 && $violations > 0} {incr call} {
   detailed_route {*}$route_options
   set violations [detailed_route_num_drvs]
+  puts "route: $violations violations left after call $call"
 }
 if {$violations > 0} {
   write_db $stage_dir/failed.odb

@@ -321,11 +321,13 @@ proc eco_new_cells {} {
   return $found
 }
 
-# the free run of fill nearest a cell's wished place that it fits in; the
-# cell takes the run's west end, which is then no longer free
+# the free run of fill nearest a cell's wished place that it fits in with a
+# site to spare on each side, which leaves the router room to reach the pins
+# of the cell and of its neighbours
 proc eco_claim_place {inst} {
   global eco_free eco_claimed
-  set width [[$inst getMaster] getWidth]
+  set site [ord::microns_to_dbu 0.054]
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $site}]
   lassign [$inst getLocation] x y
   set best ""
   dict for {row runs} $eco_free {
@@ -347,7 +349,6 @@ proc eco_claim_place {inst} {
   }
   lassign $best distance row index place
   lassign [lindex [dict get $eco_free $row] $index] x1 x2
-  set site [ord::microns_to_dbu 0.054]
   set place [expr {$x1 + (($place - $x1) / $site) * $site}]
   set runs [lreplace [dict get $eco_free $row] $index $index]
   if {$place + $width < $x2} {
@@ -357,7 +358,7 @@ proc eco_claim_place {inst} {
     set runs [linsert $runs $index [list $x1 $place]]
   }
   dict set eco_free $row $runs
-  $inst setLocation $place $row
+  $inst setLocation [expr {$place + $site}] $row
   dict set eco_claimed [$inst getName] 1
 }
 
