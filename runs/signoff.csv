@@ -33,7 +33,7 @@ eca_top,exceptions,12
 eca_top,hold_slack_ns,0.01665
 eca_top,max_delays_ns,6.25
 eca_top,period_ns,1.25
-eca_top,power_mw,5.39445
+eca_top,power_mw,220.925
 eca_top,setup_slack_ns,0.03791
 eca_top,synth_cells,10758
 eca_top,timed_endpoints,27186
