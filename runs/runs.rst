@@ -121,6 +121,56 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 2,933.3
      - 18,220
+   * - `r09 <r09_ci_mutants.rst>`_
+     - both
+     - CI with coverage and mutants of both levels
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `r10 <r10_top_hold.rst>`_
+     - ``eca_top``
+     - route, whole sign-off and release
+     - +0.038
+     - 0
+     - +0.0167 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 3,204.9
+     - 21,480
+   * - `r10 <r10_top_hold.rst>`_
+     - ``eca_slice``
+     - release sign-off of the r05 layout
+     - +0.158
+     - 0
+     - +0.0123 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 4,284
+     - 24,000
+   * - `r11 <r11_ecos.rst>`_
+     - ``eca_slice`` ECO
+     - ECO stage, route, sign-off
+     - +0.140
+     - 0
+     - +0.0114 (FF)
+     - 0
+     - 0 router
+     - 4,285.5
+     - 24,011
+   * - `r11 <r11_ecos.rst>`_
+     - ``eca_top`` ECO
+     - ECO stages, route, sign-off
+     - +0.043
+     - 0
+     - +0.0154 (FF)
+     - 0
+     - 0 router
+     - 3,219.8
+     - 21,597
 
 Cell count
 ----------

@@ -18,6 +18,26 @@ eca_slice,setup_slack_ns,0.15836
 eca_slice,synth_cells,19358
 eca_slice,timed_endpoints,28432
 eca_slice,wire_length_um,182340
+eca_slice_eco,bench_credit_latency_cycles,4
+eca_slice_eco,bench_cycles,2492
+eca_slice_eco,bench_drain_rate_pct,100
+eca_slice_eco,bench_export_rate_pct,100
+eca_slice_eco,bench_grant_rate_pct,100
+eca_slice_eco,bench_workload_end_ns,2574
+eca_slice_eco,bench_workload_start_ns,559
+eca_slice_eco,cell_area_um2,4285.46
+eca_slice_eco,core_area_um2,10749.5
+eca_slice_eco,die_area_um2,11261.8
+eca_slice_eco,eco_cells,11
+eca_slice_eco,excepted_endpoints,0
+eca_slice_eco,exceptions,4
+eca_slice_eco,hold_slack_ns,0.011254
+eca_slice_eco,period_ns,1.25
+eca_slice_eco,power_mw,26.9425
+eca_slice_eco,setup_slack_ns,0.139414
+eca_slice_eco,synth_cells,19361
+eca_slice_eco,timed_endpoints,28442
+eca_slice_eco,wire_length_um,182631
 eca_top,bench_credit_latency_cycles,4
 eca_top,bench_cycles,2480
 eca_top,bench_drain_rate_pct,100
