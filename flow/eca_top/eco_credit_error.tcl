@@ -9,6 +9,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 eco_start
 set block [eco_block]
 
+# the base netlist's register names keep the escape of their index brackets
+proc bus_name {name index suffix} {
+  return "$name\\\[$index\\\]$suffix"
+}
+
 proc flop {name} {
   return [eco_inst "$name\$_DFF_P_"]
 }
@@ -28,7 +33,7 @@ foreach bit {3 4 5 6 7} {
   set buffered [eco_net "eco_csr_wdata${bit}_buffered"]
   lassign [eco_port_location "csr_wdata\[$bit\]"] px py
   eco_cell "eco_csr_wdata${bit}_input" BUFx2_ASAP7_75t_R [list $px [expr {$py - 1.0}]] [list A $port Y $buffered]
-  lappend added [eco_cell "u_csr_front.cross_wdata\[$bit\]\$_DFF_P_" SDFHx1_ASAP7_75t_R [list $x $y] \
+  lappend added [eco_cell [bus_name u_csr_front.cross_wdata $bit \$_DFF_P_] SDFHx1_ASAP7_75t_R [list $x $y] \
     [list CLK [eco_pin_net "u_csr_front.cross_wdata\[2\]\$_DFF_P_" CLK] D $buffered \
       SE [eco_pin_net "u_csr_front.cross_wdata\[2\]\$_DFF_P_" SE]]]
 }
@@ -76,44 +81,72 @@ set reset [eco_tree_net $reset_root 0 $x $y]
 set write_credit_error_n [gate eco_write_credit_error_n NAND4xp75_ASAP7_75t_R $here [list A $at_credit_error \
   B $access C $reset D $write]]
 
-# per slice: the clear register by the slice's north pins, and the flag into
-# the read data
+# per slice: the clear register in the register block, since it takes the
+# write data across the register crossing, and the flag into the read data
+# The flag and clear wires run up to 300 um along the band. Repeaters every
+# 60 um, the first by the slice's pin, since repair left the slice's own
+# output buffer driving the whole wire of slice 7.
+proc pin_location {inst pin} {
+  lassign [[$inst findITerm $pin] getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [expr {[ord::dbu_to_microns $y] + 1.0}]]
+}
+
+proc repeat_wire {name net from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set count [expr {int((abs($x2 - $x1) + abs($y2 - $y1)) / 60.0)}]
+  for {set step 0} {$step < $count} {incr step} {
+    set fraction [expr {$step == 0 ? 0.0 : double($step) / $count}]
+    set next [eco_net $name$step]
+    eco_cell "${name}er$step" BUFx4f_ASAP7_75t_R \
+      [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]] [list A $net Y $next]
+    set net $next
+  }
+  return $net
+}
+
+set clear_leaf [eco_leaf_near_mean $x $y 80]
+set clear_enable [eco_tree_net $enable_root 0 $x $y]
+set chain_link [eco_chain_link_on $clear_leaf {}]
+set clear_flops {}
 for {set slice 0} {$slice < 8} {incr slice} {
   set inst [eco_inst "g_slice\[$slice\].u_slice"]
-  set flag_pin [$inst findITerm credit_error]
-  set clear_pin [$inst findITerm credit_error_clear]
-  lassign [$clear_pin getAvgXY] found cx cy
-  set pin_x [ord::dbu_to_microns $cx]
-  set pin_y [expr {[ord::dbu_to_microns $cy] + 2.0}]
   set wdata_n [qn "u_csr_front.cross_wdata\[$slice\]"]
   set clear_next [gate "eco_credit_error_clear_next$slice" NOR2x1_ASAP7_75t_R $here \
     [list A $write_credit_error_n B $wdata_n]]
-  set clear_flop [eco_cell "u_csr_regs.credit_error_clear\[$slice\]\$_SDFF_PP0_" SDFHx1_ASAP7_75t_R \
-    [list $pin_x $pin_y] [list CLK [eco_leaf_near_mean $pin_x $pin_y 80] D $clear_next \
-      SE [eco_tree_net $enable_root 0 $pin_x $pin_y]]]
+  set clear_flop [eco_cell [bus_name u_csr_regs.credit_error_clear $slice \$_SDFF_PP0_] SDFHx1_ASAP7_75t_R $here \
+    [list CLK $clear_leaf D $clear_next SE $clear_enable]]
+  lappend clear_flops $clear_flop
+  set pin_location [pin_location $inst credit_error_clear]
   set clear [eco_net "eco_credit_error_clear$slice"]
-  eco_cell "eco_credit_error_clear_out$slice" INVx2_ASAP7_75t_R [list $pin_x $pin_y] \
+  eco_cell "eco_credit_error_clear_out$slice" INVx2_ASAP7_75t_R $here \
     [list A [eco_flop_output $clear_flop] Y $clear]
-  eco_connect $inst credit_error_clear $clear
-  eco_join_chain [eco_chain_link_near $pin_x $pin_y [list $clear_flop]] [list $clear_flop]
+  eco_connect $inst credit_error_clear [repeat_wire "eco_credit_error_clear${slice}_repeat" $clear $here $pin_location]
 
   set flag [eco_net "eco_credit_error$slice"]
   eco_connect $inst credit_error $flag
   set rdata [flop "u_csr_regs.cross_rdata\[$slice\]"]
   set base [eco_pin_net "u_csr_regs.cross_rdata\[$slice\]\$_DFF_P_" D]
+  set flag [repeat_wire "eco_credit_error${slice}_repeat" $flag [pin_location $inst credit_error] [eco_location $rdata]]
   eco_connect $rdata D [gate "eco_read_data$slice" AO21x1_ASAP7_75t_R [eco_location $rdata] \
     [list A1 $read_credit_error A2 $flag B $base]]
 }
+eco_join_chain $chain_link $clear_flops
 
-# only the new cells move; the long new wires get buffers, and the new paths
-# hold repair, with the start cells and nets left alone
+# new cells take free places in the fill; the long new wires get buffers and
+# the new paths setup and hold repair, with the start cells and nets left alone
 eco_legalize
 eco_fence_start_cells
-estimate_parasitics -placement
-repair_design
-eco_legalize
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  eco_legalize
+}
 estimate_parasitics -placement
 report_corner_slacks {slow fast}
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+eco_legalize
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 eco_legalize
 filler_placement $fill_cells
