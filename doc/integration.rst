@@ -10,9 +10,10 @@ interface specification.
 Outline and pins
 ----------------
 
-The outline is 605.232 x 203.040 um (before the outline is frozen at RTL
-freeze this follows the synthesized area, see the design plan). The long
-edge faces south, toward the crossbar.
+The outline is 605.232 x 203.040 um, frozen with the RTL, and is the same
+in both revisions. The long edge faces south, toward the crossbar. The ECO
+revision keeps every pin of the top; its slices gain two ports at spare
+places of their north edge, inside the block.
 
 The pin order is one table, ``flow/pin_order.csv``, read by the floorplan
 scripts of both levels. Along the south edge, from west to east, lie backend
@@ -48,6 +49,14 @@ Clocks
 In scan shift both clocks run at 10 ns with ``scan_en`` and ``test_mode``
 at 1.
 
+The ``core_clk`` tree is a trunk with one tap a slice, balanced against the
+slices' own trees. From the ``core_clk`` pin the insertion delay to the
+registers is 495 ps on average at SS (478 to 514 ps in the top's band, slice
+means 529 to 536 ps) and 263 ps at FF (slice means 299 to 306 ps), from
+``make clock-levels-eca_top`` on the base layout of run r10. The ECOs add
+flops to existing leaves and leave the tree as it is. ``reg_clk`` reaches
+only the register side of the register port.
+
 Resets
 ------
 
@@ -58,6 +67,33 @@ the first reservation until every beat of the waves granted before the
 reset has been sent, and the backends must discard the credits that they
 owe. The block's own ready signals hold off every transfer while either
 level of the core is in reset, so no other sequencing is needed.
+
+In the ECO revision a core reset also clears the credit error flags; a
+register reset leaves them.
+
+Registers
+---------
+
+The register maps of both revisions are in the interface specification. The
+ECO revision reads version 0x02 in ``ID`` and adds ``CREDIT_ERROR`` at 0x48,
+which reads zero in the base revision, and it refuses a reservation with a
+slot count above 126 (``SLOTS`` - 2) as a count error, where the base
+refuses only counts above 128. Software tells the revisions apart by the
+version.
+
+Scan
+----
+
+The block has 35 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``,
+shifted with ``scan_en`` and ``test_mode`` at 1 at 10 ns. Chains 0 to 31
+are the slices' four chains each (slice *i* on chains 4i to 4i+3, about
+1,640 flops each), with their pins above that slice. Chains 32 and 33 hold
+the top's ``core_clk`` flops (about 2,100 each) and chain 34 its
+``reg_clk`` flops (58 in the base revision, 63 in the ECO revision). No
+chain mixes the clocks. The output of a flop is inverted, so a chain
+inverts its data when it holds an odd number of flops; ``make check-scan``
+flushes and shifts every chain of the final netlist and states each chain's
+length and polarity.
 
 Power
 -----
@@ -72,6 +108,12 @@ with the same net's bumps further apart needs the drop to be analysed
 again. The 32 SRAMs draw about 192 mW at full activity (6 mW each). The
 static IR-drop budget is 3% per rail, 0.5% inside a slice and 2.5% from the
 bumps to the slice pins and the top's cells.
+
+Sign-off counts each SRAM at 6.1 mW and the block at 220.9 mW at the
+workload (base revision, run r10). With that pattern the static drop is
+0.22% in a slice and 1.34% from the bumps to the slices and the top's cells,
+1.56% added up. The ECO revision adds 11 cells to each slice and 117 to the
+top and draws the same power within 0.1%.
 
 Views
 -----

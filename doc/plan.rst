@@ -513,8 +513,12 @@ The slice gains the output ``credit_error`` and the input
 ``credit_error_clear`` at its two spare north pin positions, in that order
 from west to east. In the top, register 0x48 (``CREDIT_ERROR``) reads the
 eight flags in bits 7:0. A write of one to bit *i* sets the clear register
-of slice *i* for one cycle after the access. Eight clear registers, one a slice, are
-placed by the slice's north pins. The read passes over the existing
+of slice *i* for one cycle after the access. The eight clear registers
+stand in the register block with the other registers that take the write
+data across the crossing, so that the path from the held request to them
+stays inside the block, and only their outputs cross the band to the
+slices. The write data bits 3 to 7, which the base leaves out as unread,
+join the request holding register. The read passes over the existing
 register crossing, in the read data holding register, so the change adds no
 crossing. ``ID`` reads version 0x02 in the ECO revision.
 
@@ -528,8 +532,10 @@ register block's read multiplexer, in core cycles of 1.25 ns.
 Sizes
 ~~~~~
 
-ECO 1 adds an incrementer of 7 bits, a compare of the count with 127 and
-128, and eleven gates on ``head_outstanding``, about 40 cells in the top. ECO
-2 adds two flops and three gates in each slice, and in the top eight flops,
-an address decode and sixteen gates, about 50 cells with buffers. Both stay
-far below the specification's 400 cells per level.
+ECO 1 adds 29 cells to the top: an incrementer of 7 bits, a compare of the
+count with 127 and 128, and eleven gates on ``head_outstanding``. ECO 2 adds
+11 cells to each slice (two flops, five gates, two port buffers, a delay
+cell and a hold buffer) and 88 to the top (thirteen flops, five input
+buffers, the decode, clear and version gates and the buffers on the long
+new wires). No start cell is removed, resized or moved, so both stay far
+below the specification's 400 cells per level (run r11).
