@@ -36,7 +36,7 @@
     "files": ["build/eco/src/model/eca_model.sv", "build/eco/src/tb/eca_tb_pkg.sv", "build/eco/src/tb/eca_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=grant", "+test=credit", "+test=core_reset", "+test=reg_reset", "+test=errors", "+test=registers", "+test=stall", "+test=slots", "+test=random +seed=1", "+test=random +seed=2", "+test=reserve", "+test=reserve_next", "+test=reserve_count", "+test=credit_error", "+test=credit_error_edge", "+test=credit_error_reset"]
+    "plusargs": ["+test=workload", "+test=grant", "+test=credit", "+test=core_reset", "+test=reg_reset", "+test=errors", "+test=registers", "+test=stall", "+test=slots", "+test=random +seed=1", "+test=random +seed=2", "+test=eco"]
   },
   "spec": "doc/interface.rst",
   "model": "build/eco/src/model/eca_model.sv",

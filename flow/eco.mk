@@ -13,8 +13,7 @@ EQ_IGNORED_CELLS_eca_slice_eco = TAPCELL_ASAP7_75t_R
 EQ_IGNORED_CELLS_eca_top_eco = TAPCELL_ASAP7_75t_R
 
 ECO_BENCH_RUNS ?= workload.1 grant.1 credit.1 core_reset.1 reg_reset.1 errors.1 registers.1 stall.1 \
-  slots.1 random.1 random.2 reserve.1 reserve_next.1 reserve_count.1 credit_error.1 credit_error_edge.1 \
-  credit_error_reset.1
+  slots.1 random.1 random.2 eco.1
 
 # patched copy of the sources
 $(ECO_SRC)/key: FORCE
