@@ -141,7 +141,8 @@ ECO revision
 The design of both ECOs was reviewed in the same way before their RTL was
 written, from the requirements, the plan and the ECO design. The rows name
 the ECO revision's testbench runs, which come from the bench patch applied
-to the ECO copy.
+to the ECO copy. The run ``eco`` holds the six checks that the ECOs add,
+each from a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +175,8 @@ to the ECO copy.
        through ``drop_seen``, so a write clears exactly the errors that a
        read at the same access returns, and a drop that meets the clear
        leaves the flag set.
-     - ``credit_error``: credits swept around a read and a write of 0x48
-       across the boundary edges.
+     - ``eco`` (edge check): credit errors swept from A - 5 to A + 2
+       around a read and a write of 0x48, in every slice.
    * - ECO-3
      - The base bench and reference model enforce the base rules. The
        credit run's fill with a count of 127 is refused in the ECO

@@ -73,6 +73,11 @@ slice_job=$!
 background top-function signoff run signoff/eca_top.toml --only lock,design,bench,coverage,mutants --out "$out/top-function"
 top_job=$!
 
+# the ECO revision's patched copy and its bench
+step eco-sources make eco-src
+background eco-function signoff run signoff/eca_top_eco.toml --only lock,design,bench --out "$out/eco-function"
+eco_job=$!
+
 step slice-place make place-eca_slice
 step slice-equivalence make equiv-eca_slice
 step slice-floorplan make check-floorplan-eca_slice
@@ -86,6 +91,7 @@ step own-checks-reject make check-slvt-bad check-utilization-bad check-scan-bad 
 
 finish slice-function "$slice_job"
 finish top-function "$top_job"
+finish eco-function "$eco_job"
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
