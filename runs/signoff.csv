@@ -58,3 +58,24 @@ eca_top,setup_slack_ns,0.03791
 eca_top,synth_cells,10758
 eca_top,timed_endpoints,27186
 eca_top,wire_length_um,386034
+eca_top_eco,bench_credit_latency_cycles,4
+eca_top_eco,bench_cycles,2492
+eca_top_eco,bench_drain_rate_pct,100
+eca_top_eco,bench_export_rate_pct,100
+eca_top_eco,bench_grant_rate_pct,100
+eca_top_eco,bench_workload_end_ns,2574
+eca_top_eco,bench_workload_start_ns,559
+eca_top_eco,cell_area_um2,3221.33
+eca_top_eco,core_area_um2,121634
+eca_top_eco,die_area_um2,122886
+eca_top_eco,eco_cells,133
+eca_top_eco,excepted_endpoints,960
+eca_top_eco,exceptions,12
+eca_top_eco,hold_slack_ns,0.015474
+eca_top_eco,max_delays_ns,6.25
+eca_top_eco,period_ns,1.25
+eca_top_eco,power_mw,220.946
+eca_top_eco,setup_slack_ns,0.042161
+eca_top_eco,synth_cells,10811
+eca_top_eco,timed_endpoints,27254
+eca_top_eco,wire_length_um,390500
