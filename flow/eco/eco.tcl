@@ -221,6 +221,22 @@ proc eco_chain_link_near {x y exclude} {
   return $best
 }
 
+# a flop on a clock leaf whose output feeds the next scan input directly, so
+# that a chain joined there keeps to one clock
+proc eco_chain_link_on {leaf exclude} {
+  foreach iterm [$leaf getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [lsearch -exact $exclude $inst] >= 0 \
+      || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[llength [eco_scan_successors $inst]] == 1} {
+      return $inst
+    }
+  }
+  fail "eco: no chain link on [$leaf getName]"
+}
+
 proc eco_flop_output {flop} {
   set net [[$flop findITerm QN] getNet]
   if {$net eq "NULL"} {
