@@ -469,6 +469,10 @@ clock tree and SRAM placement are frozen. New flops take the clock from an
 existing leaf net of the tree beside them and are stitched into an existing
 scan chain next to them.
 
+The ECOs start from the base revision's routed databases: the slice's
+layout of run r05 and the top's of run r10, built at commit 8a28d03, which
+``make`` rebuilds from the committed sources.
+
 The base provides for both changes. The compare operand of the grant loop is
 a register of its own (``head_compare`` in ``eca_res_queue``), address 0x48
 reads zero, the slice marks the dropped credit (``credit_drop`` in
@@ -535,7 +539,7 @@ Sizes
 ECO 1 adds 29 cells to the top: an incrementer of 7 bits, a compare of the
 count with 127 and 128, and eleven gates on ``head_outstanding``. ECO 2 adds
 11 cells to each slice (two flops, five gates, two port buffers, a delay
-cell and a hold buffer) and 88 to the top (thirteen flops, five input
-buffers, the decode, clear and version gates and the buffers on the long
-new wires). No start cell is removed, resized or moved, so both stay far
+cell and a hold buffer) and 104 to the top (thirteen flops, five input
+buffers, 37 decode, clear and version gates, 39 repeaters on the flag and
+clear wires and 10 hold buffers). No start cell is removed, resized or moved, so both stay far
 below the specification's 400 cells per level (run r11).

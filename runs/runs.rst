@@ -164,13 +164,13 @@ detailed routing on.
    * - `r11 <r11_ecos.rst>`_
      - ``eca_top`` ECO
      - ECO stages, route, sign-off
-     - +0.043
+     - +0.044
      - 0
-     - +0.0154 (FF)
+     - +0.0152 (FF)
      - 0
      - 0 router
-     - 3,219.8
-     - 21,597
+     - 3,221.3
+     - 21,613
 
 Cell count
 ----------
