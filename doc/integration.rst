@@ -265,9 +265,13 @@ the final stage only.
      - 2,876 pins in the crossbar's order, 2,725 on the south edge and 151
        on the north
 
-In the ECO revision the top's worst setup path in the final stage runs
-between registers, and the minimum period of ``core_clk`` in its slow model
-is 1,217.3 ps, exactly 1,250 ps less that path's slack.
+The ECO revision's views, built from the final layouts of run r11, passed
+the same checks. The slice has 622 pins in its netlist, abstract and timing
+models, two more than the base, and its models equal the views that the ECO
+top was built with. The top keeps its 2,876 pins in the crossbar's order,
+its GDS holds the ECO slice with the shapes of its own GDS, and its
+functional constraints read back give the source's worst slacks (38.3 ps
+of setup at SS, 15.8 ps of hold at FF).
 
 The top's typical extraction is made with the typical libraries alone,
 because the extraction moves a few values with the libraries loaded. It

@@ -2,7 +2,8 @@ r11: both ECOs on the frozen databases
 ======================================
 
 The grant reserve (ECO 1) and the credit error flags (ECO 2) were taken as
-stages on the routed base layouts of run r10 (commit 68a6e38), with their
+stages on the routed base layouts (the slice's of run r05, the top's of
+run r10, built at commit 8a28d03), with their
 RTL, model and testbench changes as patches in ``eco/``. ``make eco-layout``
 runs the stages, ``make eco-src`` and the ECO synthesis give the reference
 netlists, and ``signoff/eca_slice_eco.toml`` and ``signoff/eca_top_eco.toml``
@@ -15,8 +16,9 @@ The slice's stage (``flow/eca_slice/eco_credit_error.tcl``) adds the ports
 ``credit_error`` and ``credit_error_clear`` at the two spare north places,
 the flops ``u_credit.drop_seen`` (beside the credit check) and
 ``u_credit.credit_error`` (beside ``free_inc``), and their gates. The drop
-is taken from the existing logic as ``cr_valid_q`` and not the next state
-of ``u_credit.accepted``, so no multiplexer of the slot states is copied.
+is built from two existing signals, the credit register ``cr_valid_q`` and
+the next state of ``u_credit.accepted``, so no multiplexer of the slot
+states is copied.
 
 The top's first stage (``flow/eca_top/eco_grant_reserve.tcl``) reads the
 base DEF with the ECO slice's abstract and changes the D logic of
@@ -204,9 +206,27 @@ Checks
   ``make equiv-eca_top_eco`` with ``ECO_NETLIST`` naming the final
   netlist, scan enable at 0), and failed as it must on a copy of the slice's
   netlist with ``drop_seen``'s input rewired.
+- ``signoff run signoff/eca_top_eco.toml --release`` at commit c9aa9d2:
+  ``SIGNOFF PASS``, 31 checks passed, the ECO slice's release run inside.
+  Setup +42.2 ps at SS, hold +15.5 ps at FF, 220.95 mW with each slice at
+  its own run's 26.94 mW, drop 1.34%, 133 ECO cells. ``frozen`` found the
+  outline, pins, pin order, placement and clock tree unchanged apart from
+  the 13 new flops; ``equiv`` and ``rtl`` passed against the patched RTL,
+  ``crossings`` found no new crossing, coverage is 100% and 28 of 30
+  mutants and 20 of 20 in control logic were caught (survivors 2 and 10,
+  those of the base revision). DRC read 257 of the die's 1,281 windows.
+- ``make checks-eco``: SLVT share 0.08% and 3.13%, utilization 45.86%,
+  channels 11.664 um, IR-drop sum 1.561%, cell count 213,701, no unknown
+  control output after reset, and every scan chain shifts. The IR-drop sum
+  first refused the ECO reports, whose configuration names differ from the
+  base's; the check now takes the revision's suffix.
 - ``make check-flat-timing-eco`` passed in both modes at both corners, and
   the scan shift of every chain of both ECO levels passed, the changed
   chains included (slice chains of 1,643 and 1,644 flops, top chains of
-  2,105, 2,106 and 63).
+  2,109 and 63 flops).
 - ``make handoff`` built every view of both revisions, and each of its
   three bad inputs failed its check.
+- After the last script change (an unused variable of the ECO library
+  removed), ``make eco-layout`` rebuilt every ECO stage, and the final DEF,
+  GDS and netlist of both ECO levels and the ECO slice's abstract and slow
+  model came out byte for byte as the ones signed off.

@@ -153,22 +153,22 @@ detailed routing on.
      - 24,000
    * - `r11 <r11_ecos.rst>`_
      - ``eca_slice`` ECO
-     - ECO stage, route, sign-off
-     - +0.140
+     - ECO stage, route, release sign-off
+     - +0.139
      - 0
-     - +0.0114 (FF)
+     - +0.0113 (FF)
      - 0
-     - 0 router
+     - 0 router, 0 DRC deck
      - 4,285.5
      - 24,011
    * - `r11 <r11_ecos.rst>`_
      - ``eca_top`` ECO
-     - ECO stages, route, sign-off
-     - +0.044
+     - ECO stages, route, release sign-off
+     - +0.042
      - 0
-     - +0.0152 (FF)
+     - +0.0155 (FF)
      - 0
-     - 0 router
+     - 0 router, 0 DRC deck
      - 3,221.3
      - 21,613
 
@@ -218,3 +218,15 @@ the routed databases of runs r02 and r03, and of runs r05 and r08.
      -
      -
      - 210,220
+   * - routed (r05 slice, r10 top)
+     -
+     - 24,000 and 21,480
+     -
+     -
+     - 213,480
+   * - routed, ECO revision (r11)
+     -
+     - 24,011 and 21,613
+     -
+     -
+     - 213,701

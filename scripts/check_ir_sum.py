@@ -32,11 +32,12 @@ def main():
     parser = argparse.ArgumentParser(description="static IR drop of the slice and the top added up")
     parser.add_argument("--slice-report", required=True)
     parser.add_argument("--top-report", required=True)
+    parser.add_argument("--revision", default="", help="suffix of the configurations' names, such as _eco")
     arguments = parser.parse_args()
 
     try:
-        slice_drop = ir_drop(arguments.slice_report, "eca_slice")
-        top_drop = ir_drop(arguments.top_report, "eca_top")
+        slice_drop = ir_drop(arguments.slice_report, "eca_slice" + arguments.revision)
+        top_drop = ir_drop(arguments.top_report, "eca_top" + arguments.revision)
     except (ValueError, json.JSONDecodeError) as error:
         print(f"FAIL ir drop sum: {error}")
         return 1

@@ -80,7 +80,8 @@ check-channels-bad:
 
 # static ir drop of both levels added up
 check-ir-sum:
-	@$(CHECK_PYTHON) scripts/check_ir_sum.py --slice-report $(CHECK_REPORT_eca_slice) --top-report $(CHECK_REPORT_eca_top)
+	@$(CHECK_PYTHON) scripts/check_ir_sum.py --slice-report $(CHECK_REPORT_eca_slice) --top-report $(CHECK_REPORT_eca_top) \
+	  $(if $(CHECK_REVISION),--revision $(CHECK_REVISION))
 
 check-ir-sum-bad:
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_ir_sum.py --slice-report tests/cases/ir_sum_over/eca_slice.json \
@@ -192,7 +193,7 @@ ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks-eco CHECK_STAGE=final \
 	CHECK_NETLIST_eca_top=$(BUILD)/eca_top_eco/final/eca_top.v \
 	CHECK_SLICE_LEF=$(BUILD)/eca_slice_eco/views/eca_slice.lef \
 	CHECK_REPORT_eca_slice=$(BUILD)/signoff/eca_slice_eco/report.json \
-	CHECK_REPORT_eca_top=$(BUILD)/signoff/eca_top_eco/report.json \
+	CHECK_REPORT_eca_top=$(BUILD)/signoff/eca_top_eco/report.json CHECK_REVISION=_eco \
 	XSTATE_FILES="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter rtl/%,$(SIM_RTL_FILES))) $(filter-out rtl/%,$(SIM_RTL_FILES)) $(ECO_SRC)/tb/eca_xcheck_tb.sv"
 
 checks-eco: $(ECO_SRC)/applied

@@ -1,7 +1,6 @@
 # functional ECO on a routed database: cells and nets are added by name, every
 # net whose pins change loses its wires, and only the new cells are placed
 
-set eco_cells {}
 set eco_touched {}
 set eco_fill_removed {}
 set eco_claimed [dict create]
@@ -49,7 +48,6 @@ proc eco_net {name} {
 
 # a new cell, put where it will be legalized; pins are given as pin net pairs
 proc eco_cell {name master location connections} {
-  global eco_cells
   set lib_cell [[ord::get_db] findMaster $master]
   if {$lib_cell eq "NULL"} {
     fail "eco: no cell $master"
@@ -64,7 +62,6 @@ proc eco_cell {name master location connections} {
   foreach {pin net} $connections {
     eco_connect $inst $pin $net
   }
-  lappend eco_cells $inst
   return $inst
 }
 
