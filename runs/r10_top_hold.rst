@@ -142,9 +142,10 @@ Runs
   the locked 1.7 mW (6.14 mW), drop 0.22%. The slice's layout is that of
   run r05.
 - ``signoff run signoff/eca_top.toml --release`` at commit 68a6e38:
-  ``SIGNOFF PASS``, 30 checks passed, figures as in the table above. The
-  files that the slice's run reads are the same at both commits; the
-  later commit only records the top's power.
+  ``SIGNOFF PASS``, 30 checks passed, figures as in the table above.
+- ``signoff run signoff/eca_slice.toml --release`` again at commit 68a6e38,
+  so that both levels pass at one commit: ``SIGNOFF PASS``, 29 checks
+  passed, every figure as at 50459ba.
 
 Both release runs printed the same checks and notes as an ordinary whole
 run. Neither project has a ``[[fault]]``, the pending lists are empty, and
