@@ -184,12 +184,15 @@ include flow/eco_layout.mk
 # every level of both revisions from its sources to GDS, the sign-off command on
 # each, then the project's own checks on the final layouts and flat timing of
 # both revisions; every part runs, and any failure fails the target
+# SIGNOFF_FLAGS=--release judges the release bars as well; each level's run still
+# lands in its default folder, which the level above it reads
+SIGNOFF_FLAGS ?=
 signoff: final-eca_slice views-eca_slice final-eca_top eco-src eco-layout synth-eca_slice_eco synth-eca_top_eco
 	@status=0; \
-	signoff run signoff/eca_slice.toml || status=1; \
-	signoff run signoff/eca_top.toml || status=1; \
-	signoff run signoff/eca_slice_eco.toml || status=1; \
-	signoff run signoff/eca_top_eco.toml || status=1; \
+	signoff run signoff/eca_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/eca_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/eca_slice_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/eca_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing check-flat-timing-eco check-flat-timing-bad clock-levels-eca_top || status=1; \
