@@ -171,6 +171,26 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 3,221.3
      - 21,613
+   * - `r12 <r12_release_clean.rst>`_
+     - ``eca_slice``, ``eca_top``
+     - clean clone, both revisions rebuilt, release sign-off
+     - +0.158, +0.038
+     - 0
+     - +0.0123, +0.0167 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 4,284.0, 3,204.9
+     - 24,000, 21,480
+   * - `r12 <r12_release_clean.rst>`_
+     - ``eca_slice`` ECO, ``eca_top`` ECO
+     - clean clone, both revisions rebuilt, release sign-off
+     - +0.139, +0.042
+     - 0
+     - +0.0113, +0.0155 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 4,285.5, 3,221.3
+     - 24,011, 21,613
 
 Cell count
 ----------
