@@ -11,6 +11,11 @@ SYNTH_SOURCES_eca_slice_eco = $(ECO_SRC)/rtl/pkg/eca_pkg.sv $(wildcard $(ECO_SRC
   $(wildcard $(ECO_SRC)/rtl/slice/*.sv)
 SYNTH_SOURCES_eca_top_eco = $(SYNTH_SOURCES_eca_slice_eco) $(wildcard $(ECO_SRC)/rtl/top/*.sv)
 
+# The metal revision's top is synthesized from its patched copy as the
+# reference of its equivalence; its layout is the spare top rewired in metal.
+SYNTH_SOURCES_eca_top_metal = $(METAL_SRC)/rtl/pkg/eca_pkg.sv $(wildcard $(METAL_SRC)/rtl/common/*.sv) \
+  $(wildcard $(METAL_SRC)/rtl/slice/*.sv) $(wildcard $(METAL_SRC)/rtl/top/*.sv)
+
 # the top reads the slice's slow view once the slice has one, and keeps it
 # a black box until then
 SLICE_SLOW_LIB = build/eca_slice/views/eca_slice_slow.lib
@@ -19,6 +24,8 @@ SYNTH_MACRO_LIB_eca_top = $(if $(wildcard $(SLICE_SLOW_LIB)),$(SLICE_SLOW_LIB),-
 ECO_SLICE_SLOW_LIB = build/eca_slice_eco/views/eca_slice_slow.lib
 SYNTH_MACRO_LIB_eca_slice_eco = -
 SYNTH_MACRO_LIB_eca_top_eco = $(if $(wildcard $(ECO_SLICE_SLOW_LIB)),$(ECO_SLICE_SLOW_LIB),-)
+SPARE_SLICE_SLOW_LIB = build/eca_slice_spare/views/eca_slice_slow.lib
+SYNTH_MACRO_LIB_eca_top_metal = $(if $(wildcard $(SPARE_SLICE_SLOW_LIB)),$(SPARE_SLICE_SLOW_LIB),-)
 
 # gatesyn runs again when the content of its inputs changes, not their dates
 define synth_rules
@@ -43,9 +50,11 @@ endef
 $(foreach level,eca_slice eca_top,$(eval $(call synth_rules,$(level),$(level))))
 $(eval $(call synth_rules,eca_slice_eco,eca_slice))
 $(eval $(call synth_rules,eca_top_eco,eca_top))
+$(eval $(call synth_rules,eca_top_metal,eca_top))
 
 build/eca_slice_eco/synth/key build/eca_top_eco/synth/key: $(ECO_SRC)/applied
+build/eca_top_metal/synth/key: $(METAL_SRC)/applied
 
 synth: synth-eca_slice synth-eca_top
 
-.PHONY: synth synth-eca_slice synth-eca_top synth-eca_slice_eco synth-eca_top_eco
+.PHONY: synth synth-eca_slice synth-eca_top synth-eca_slice_eco synth-eca_top_eco synth-eca_top_metal
