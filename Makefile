@@ -180,6 +180,7 @@ ci:
 .PHONY: ci
 -include flow/eca_top/stages.mk
 include flow/eco_layout.mk
+include flow/spare_layout.mk
 
 # every level of both revisions from its sources to GDS, the sign-off command on
 # each, then the project's own checks on the final layouts and flat timing of

@@ -633,3 +633,91 @@ The slice gains two ports at the spare places of its north edge, between
    * - ``credit_error_clear``
      - in
      - clears the flag at the next edge unless a credit error sets it there
+
+Metal revision
+--------------
+
+The metal revision adds ``CONTROL.RESERVE_OFF``, which turns the grant
+reserve off. Every rule of the ECO revision holds for it except where this
+section replaces it. ``ID`` reads version 0x03 (0xECA00380).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x04
+     - ``CONTROL``
+     - RW
+     - 0 ``HOLD``: no reservation is answered while set; 1 ``RESERVE_OFF``:
+       the grant reserve is off while set
+
+Both bits are zero after a core reset and keep their values through a
+register reset. A write sets both bits from bits 0 and 1 of the write data,
+and a read returns both.
+
+Rules 2 and 3 of the head's answer depend on the value of ``RESERVE_OFF``
+that the reservation finds when it enters the head register. It enters at
+the later of two edges: the edge at which the reservation ahead of it is
+answered (or the head is empty), and the edge after its own handshake. So a
+reservation whose handshake falls on the edge at which the head is answered
+enters at the next edge.
+
+- With the bit clear, the grant reserve holds: a slot count above 126 is
+  refused, and a grant needs the slot count plus 2 free in every targeted
+  slice.
+- With the bit set, the base revision's rules hold: counts of 127 and 128
+  are legal, and a grant needs the slot count free.
+
+A reservation keeps that rule until it is answered. With A the access edge
+of a write to ``CONTROL`` (as in the credit errors above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A reservation waits in the head when the bit is written
+     - It keeps the rule with which it entered. A reservation that entered
+       with the reserve waits for the slot count plus 2 even after the bit
+       is set.
+   * - A reservation enters the head at edge A
+     - It takes the value before the write.
+   * - A reservation enters the head at edge A + 1 or later
+     - It takes the written value.
+   * - A reservation's handshake is at edge A, at which the head is
+       answered with no other reservation queued
+     - It enters at A + 1 and takes the written value.
+   * - A reservation is refused for its count before the bit is set
+     - The refusal stands, and ``ERROR.COUNT`` stays set until cleared.
+       The requester sends the reservation again at the expected sequence,
+       and it is judged by the new rule.
+   * - A core reset
+     - The bit clears and the queue and the head empty. Reservations are
+       judged with the reserve until a write sets the bit again. A write
+       that waits across the reset is performed after the 32-cycle
+       hold-off, like any other access.
+   * - A register reset
+     - The bit keeps its value, as every ``core_clk`` register does.
+
+Seen at the ports, A lies after ``csr_req`` is sampled high and before
+``csr_ack`` rises, so a reservation that enters the head inside that
+window may take either value.
+
+At both settings the answer is computed from registers in one cycle, and a
+grant at one edge is seen by the reservation behind it at the next edge.
+The credit latency holds for the rule with which a reservation entered the
+head. For one that entered with the bit clear it is that of the ECO
+revision. For one that entered with the bit set, a credit sampled at E0
+that brings a slice's free count to the slot count lets it be granted with
+``res_grant`` high at E0 + 5 at the latest.
+
+Scan chains
+~~~~~~~~~~~
+
+The ``RESERVE_OFF`` flop joins the scan chain of the register block's
+``core_clk`` flops, one flop after the clock leaf's own chain link, which
+lengthens that chain by one. The integration notes give every chain's
+length.

@@ -543,3 +543,181 @@ cell and a hold buffer) and 104 to the top (thirteen flops, five input
 buffers, 37 decode, clear and version gates, 39 repeaters on the flag and
 clear wires and 10 hold buffers). No start cell is removed, resized or moved, so both stay far
 below the specification's 400 cells per level (run r11).
+
+Spare revision
+--------------
+
+The tape-out revision (``spare``) is the ECO revision's routed layout of
+both levels with spare cells added, so that a late fix can be made in metal
+alone. It is a scripted stage on the ECO revision's final databases, in the
+manner of the ECO stages: every start cell is locked, the spare cells take
+free runs of fill with a site left open on each side, and only the new tie
+nets are routed. The top is built from the spare slice's views, with the
+spare slice's GDS merged.
+
+Group content
+~~~~~~~~~~~~~
+
+A spare group holds what a one-bit register change needs, and the gate
+types that ECO 1 and ECO 2 used. A register bit with a write enable, a
+synchronous reset and a read-back takes one scan flop, a multiplexer
+(``AOI22`` with an inverter), a reset gate and three or four gates of
+address decode. ECO 1 used inverters, ``XOR2``, ``AND2`` to ``AND4`` and
+``NOR2``/``NAND2`` gates. ECO 2 used two flops and five gates in a slice,
+and in the top flops, two-input gates, ``NAND3``/``NAND4``, ``AO21`` and
+buffers as repeaters. Every cell is of the design's main threshold voltage
+(R), and the flop is the design's own scan flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - register bits, on a clock leaf and a scan chain once used
+   * - ``INVx1``
+     - 2
+     - polarity, multiplexer select
+   * - ``BUFx4f``
+     - 1
+     - repeater or load split
+   * - ``NAND2xp5``, ``NOR2xp33``, ``AND2x2``
+     - 2 each
+     - decode, enables, reset gating
+   * - ``OR2x2``, ``XOR2xp5``
+     - 1 each
+     - read-back merge, increment
+   * - ``NAND3xp33``, ``AND4x1``
+     - 1 each
+     - address decode
+   * - ``AOI22xp5``, ``OAI21xp5``
+     - 1 each
+     - multiplexer, gated compare
+   * - ``TIELOx1``
+     - 2
+     - one for the flops' pins, one for the gates' inputs
+
+A group is 17 spare cells and 2 tie cells. Every spare input is tied low
+through a tie cell of its group, and every spare output is left open. A
+spare flop's clock pin is tied low as well, so that it is on no clock tree
+and no scan chain and draws no clock power, and using it is a change of
+metal only.
+
+Number and spread
+~~~~~~~~~~~~~~~~~
+
+The band's flag wires of ECO 2 needed a repeater every 60 um, so a spare is
+only useful if its input and output wires stay within about that length.
+Every logic cell therefore lies within 30 um (Manhattan, cell origin to the
+nearest spare cell) of a group. Groups are centred on a grid that meets this
+with the fewest groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic area
+     - Grid of group centres
+     - Groups
+   * - ``eca_slice``
+     - core 62.2 x 172.8 um less the SRAM keep-outs
+     - x = 16.6 and 47.8 um, y = 15.5 um + 28.8 um steps
+     - 12
+   * - ``eca_top``
+     - band, y = 177.1 to 202.0 um
+     - y = 189.5 um, x = 18.1 um + 33.5 um steps
+     - 18
+
+Groups lie only in the slice's logic area and the top's band. None lies in
+a channel between slices, over an SRAM or its halo, or in the export bus
+corridor, which in the band is the run above the channel between slices 3
+and 4 (x = 296.8 to 308.4 um).
+
+The rule does not reach the top's channels and strips. The channel between
+slices 3 and 4 holds, besides the export bus registers and repeaters, the
+reservation queue's wave ID entries, the head and answer wave registers and
+the head register's clock gate, about 1,650 cells in all, and most of them
+lie 30 to 180 um from the nearest group. A metal fix there needs the band's
+spare buffers as repeaters on its longer wires, or new base layers.
+
+Fill and counting
+~~~~~~~~~~~~~~~~~
+
+The top's rows were filled without decap cells in the base flow. In the
+spare stage its fill is taken out and placed again with decap cells first,
+as the slice's is, and falls back to plain fill only where the router's
+check finds a marker beside a decap cell.
+
+Spare cells are counted apart from the functional cells. The size target
+keeps the functional count, and the spare and tie cells are never counted as
+logic toward it. The spare count and its share at each level are in the
+README beside the functional count.
+
+Timing of the spare flops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is held at a constant by its tie cell, so the
+timer finds no clock at it. Its data pins are tied as well and its output
+drives nothing, so it starts and ends no path, and no exception is written
+for it. Where the sign-off command reads such a flop as an unclocked
+register, that finding is listed as it stands, with the spare flops named.
+
+Reserve disable (ECO 3)
+-----------------------
+
+``CONTROL`` bit 1, ``RESERVE_OFF``, turns the grant reserve of ECO 1 off at
+run time. It is made in metal alone on the spare revision of the top,
+giving the metal revision (``metal``). The slice is the spare slice, and no
+cell is added, removed, resized or moved.
+
+The reserve enters the head register in three places, all at the edge at
+which a reservation loads into it: the compare operand (slot count plus 2),
+the count error for counts of 127 and 128, and the outstanding count, which
+that error forces to zero. The bit gates all three there, so the one-cycle
+loop from the head register to ``res_grant`` is unchanged at both settings,
+and a grant at one edge is still seen by the reservation behind it at the
+next edge. A reservation keeps the rule with which it was loaded until it is
+answered.
+
+.. code-block:: none
+
+   head_compare     <= next_count + (reserve_off ? 0 : 2)
+   head_count_error <= count == 0 | count > (reserve_off ? 128 : 126)
+   reserve_off      <= !core_rst_n ? 0 : write_control ? wdata[1] : reserve_off
+
+The register is a spare flop in the register block, next to ``hold``, on
+that block's clock leaf and scan chain. In the ECO revision's netlist the
+plus 2 is an inverter on bit 1 of the compare operand and a carry chain
+from that bit. Bit 1 is taken instead from an ``XOR2`` of the operand bit
+with the flop's inverted output, and the carry from an ``AND2`` of the two,
+so the add is 0 while the bit is set. The count error's legal term becomes
+an ``OAI21`` of the two compare terms with the inverted output. The write
+needs a decode of address 0x04, a multiplexer and a reset gate, and the
+read-back a decode, a ``NOR2`` and an ``OR2`` into read data bit 1. The ID
+version 0x03 reconnects read data bit 8 to its base input, since the base
+version 0x01 already has that bit set.
+
+The register block (``hold`` at x = 285 um) and the head register
+(``head_compare`` at x = 269 to 276 um) are both nearest group 8, which
+lacks a third ``AND2``, so the compare cells come from group 7 beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Centre (um)
+     - Cells used
+   * - 8
+     - 286.1, 189.5
+     - the flop, ``AND2`` and ``INV`` (address bit 2) and ``AND4`` for the
+       decode of 0x04 with ECO 2's decode of bits 7 to 4, ``NAND3`` for the
+       write enable and ``INV`` for its inverse, ``AOI22`` multiplexer,
+       ``AND2`` reset gate, ``NAND2``, ``NOR2`` and ``OR2`` for the read-back
+   * - 7
+     - 252.6, 189.5
+     - ``XOR2`` and ``AND2`` on compare bit 1, ``OAI21`` on the legal term
+
+Fourteen spare cells are used and no tie cell is removed. The inputs of a
+used spare leave its tie net, and the tie cell keeps driving the others.

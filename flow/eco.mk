@@ -42,4 +42,34 @@ model-eco: $(ECO_SRC)/applied
 
 .PHONY: eco-src bench-eco model-eco
 
+# metal revision: ECO 3 on top of the ECO revision's patches
+METAL_SRC := build/metal/src
+METAL_BENCH_DIR := build/metal/bench
+METAL_PATCHES = $(ECO_PATCHES) eco/metal/reserve_off.patch $(sort $(wildcard eco/metal/bench*.patch))
+METAL_BENCH_RUNS ?= workload.1 grant.1 credit.1 core_reset.1 reg_reset.1 errors.1 registers.1 stall.1 \
+  slots.1 random.1 random.2 eco.1
+
+$(METAL_SRC)/key: FORCE
+	$(call write_key,$(METAL_PATCHES) $(shell find $(ECO_TREES) -type f))
+
+$(METAL_SRC)/applied: $(METAL_SRC)/key
+	@rm -f $@
+	rm -rf $(addprefix $(METAL_SRC)/,$(ECO_TREES))
+	cp -r $(ECO_TREES) $(METAL_SRC)/
+	@for patch in $(METAL_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(METAL_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$patch > $(METAL_SRC)/patch.log 2>&1 || { cat $(METAL_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+metal-src: $(METAL_SRC)/applied
+
+bench-metal: $(METAL_SRC)/applied
+	$(MAKE) --no-print-directory -C $(METAL_SRC) -f $(CURDIR)/tools/sim.mk bench \
+	  BENCH_DIR=$(abspath $(METAL_BENCH_DIR)) BENCH_RUNS="$(METAL_BENCH_RUNS)"
+
+.PHONY: metal-src bench-metal
+
 .DEFAULT_GOAL := $(eco_default_goal)
+

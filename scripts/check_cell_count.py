@@ -9,11 +9,22 @@ TARGET = 223000
 TOLERANCE = 0.10
 
 
+# spare groups and their tie cells are counted apart and never toward the size
+SPARE_PREFIX = "spare_"
+
+
 def count_cells(design, macros):
     unknown = sorted({c["master"] for c in design["components"].values()} - macros.keys())
     if unknown:
         raise LayoutError(f"masters without a LEF: {unknown[:5]}")
-    return sum(1 for c in design["components"].values() if is_standard_cell(macros[c["master"]]))
+    functional = spare = 0
+    for name, component in design["components"].items():
+        if is_standard_cell(macros[component["master"]]):
+            if name.startswith(SPARE_PREFIX):
+                spare += 1
+            else:
+                functional += 1
+    return functional, spare
 
 
 def main():
@@ -28,8 +39,8 @@ def main():
         macros = read_lef(STANDARD_LEFS + [SRAM_LEF, arguments.slice_lef])
         slice_design = read_def(arguments.slice_def)
         top_design = read_def(arguments.top_def)
-        slice_cells = count_cells(slice_design, macros)
-        top_cells = count_cells(top_design, macros)
+        slice_cells, slice_spares = count_cells(slice_design, macros)
+        top_cells, top_spares = count_cells(top_design, macros)
     except LayoutError as error:
         print(f"FAIL placed cell count: {error}")
         return 1
@@ -43,6 +54,11 @@ def main():
     verdict = "PASS" if abs(deviation) <= TOLERANCE else "FAIL"
     print(f"{verdict} placed cell count: {total} ({instances} x {slice_cells} + {top_cells}), "
           f"{100 * deviation:+.1f}% from {TARGET}, tolerance {100 * TOLERANCE:.0f}%")
+    if slice_spares or top_spares:
+        spares = instances * slice_spares + top_spares
+        print(f"  spare cells apart: {spares} ({instances} x {slice_spares} + {top_spares}), "
+              f"{100 * spares / (total + spares):.2f}% of all; slice {100 * slice_spares / (slice_cells + slice_spares):.2f}%, "
+              f"top {100 * top_spares / (top_cells + top_spares):.2f}%")
     return 0 if verdict == "PASS" else 1
 
 

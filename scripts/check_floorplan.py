@@ -347,7 +347,9 @@ def check_chains(check, design, lefs, settings):
             check.require(not is_first_stage(design, lefs, last, domain, asynchronous),
                           f"chain {number} ends on the synchronizer stage {last}")
         lengths[number] = length
-    check.require(seen == flops, f"{len(flops - seen)} scan flops are on no chain")
+    # spare flops stay off the chains until a metal change uses one
+    spares = {n for n in flops if n.startswith("spare_")}
+    check.require(flops - spares <= seen, f"{len(flops - spares - seen)} scan flops are on no chain")
     for clock in {c for _, c in chains}:
         sizes = [lengths[n] for n, c in chains if c == clock]
         check.require(max(sizes) - min(sizes) <= 1, f"{clock} chains are not balanced: {sizes}")
