@@ -202,3 +202,98 @@ each from a core reset.
      - The model of the ECO revision adds the reserve and runs at
        ``SLOTS`` = 4.
      - The ECO revision's protocol model run.
+
+Spare and metal revisions
+-------------------------
+
+The spare plan and the design of ECO 3 were reviewed before the RTL patch
+and the metal stage were written, from the requirements, the plan and the
+interface specification. The gate-level realization and the timing rules
+were found sound; the findings below were fixed before the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M3-1
+     - A reservation whose handshake falls on the edge at which a head with
+       an empty queue is answered enters the head one edge later than the
+       first wording said, so a ``CONTROL`` write with its access edge on
+       that edge would be predicted to give the old rule where the design
+       gives the new one.
+     - medium
+     - The interface specification states the entry edge as the later of
+       the answer edge and the edge after the handshake, adds the case to
+       the table, and states where the access edge lies at the ports.
+     - ``metal`` (write at the entry edge and at the handshake edge)
+   * - M3-2
+     - A reservation that entered the head with the reserve waits for the
+       slot count plus 2 after the bit is set, so a credit latency of
+       E0 + 5 counted against the slot count alone is missed.
+     - medium
+     - The credit latency is stated for the rule with which a reservation
+       entered the head.
+     - ``metal`` (write while a reservation waits); ``credit`` at both
+       settings
+   * - M3-3
+     - A ``CONTROL`` write that waits across a core reset is performed
+       after the hold-off, so the first reservation after the reset can be
+       judged without the reserve.
+     - low
+     - The reset row says the reserve holds until a write sets the bit,
+       and that a waiting write is performed after the hold-off.
+     - ``metal`` (each reset)
+   * - M3-4
+     - The group table adds up to 17 spare cells, not the 18 that the text
+       gave.
+     - low
+     - 17 spare cells and 2 tie cells a group, as placed.
+     - ``check-spares`` (cell count per group)
+   * - M3-5
+     - The channel between slices 3 and 4 holds the reservation queue's
+       wave ID entries and head registers as well as the export bus, about
+       1,650 cells, most of them 30 to 180 um from a group.
+     - medium
+     - The plan states the channel's contents and that a metal fix there
+       needs spare buffers as repeaters; groups stay out of the channels.
+     - the plan's spare section
+   * - M3-6
+     - The register block and the head register are nearest the same
+       group, which has two ``AND2`` where the change needs three.
+     - low
+     - The plan names groups 8 and 7 with the cells taken from each.
+     - the metal stage (``spares_used.txt``) and ``check-spares``
+   * - M3-7
+     - The plan gave no spare share, and its sizing figure for the top was
+       out of date.
+     - low
+     - The plan gives functional and spare counts and shares per level, and
+       the current cell counts.
+     - ``check-cell-count`` (spare cells apart)
+   * - M3-8
+     - The chain that gains the flop, its new length and its polarity were
+       not given, and a flop with only a QN output inverts the chain's
+       data.
+     - medium
+     - The interface specification and the integration notes name chain 32
+       (2,109 to 2,110 flops, inverting to straight).
+     - ``check-scan`` on the metal revision
+   * - M3-9
+     - The project's chain checks count every scan flop, so the unused
+       spare flops fail them.
+     - low
+     - The floorplan and scan shift checks leave out spare flops that are
+       on no chain, and say how many.
+     - ``check-scan`` on the spare and metal revisions
+   * - M3-10
+     - The integration notes covered neither new revision, and the metal
+       configuration's exception matched the first flop of every group.
+     - low
+     - The notes cover both revisions and the hand-off list, and the
+       exception names ``spare_08_flop_0`` alone.
+     - the metal configuration's frozen check

@@ -11,9 +11,10 @@ Outline and pins
 ----------------
 
 The outline is 605.232 x 203.040 um, frozen with the RTL, and is the same
-in both revisions. The long edge faces south, toward the crossbar. The ECO
-revision keeps every pin of the top; its slices gain two ports at spare
-places of their north edge, inside the block.
+in all four revisions (base, ECO, spare and metal). The long edge faces
+south, toward the crossbar. The ECO revision keeps every pin of the top;
+its slices gain two ports at spare places of their north edge, inside the
+block. The spare and metal revisions keep every pin of the ECO revision.
 
 The pin order is one table, ``flow/pin_order.csv``, read by the floorplan
 scripts of both levels. Along the south edge, from west to east, lie backend
@@ -54,8 +55,9 @@ slices' own trees. From the ``core_clk`` pin the insertion delay to the
 registers is 495 ps on average at SS (478 to 514 ps in the top's band, slice
 means 529 to 536 ps) and 263 ps at FF (slice means 299 to 306 ps), from
 ``make clock-levels-eca_top`` on the base layout of run r10. The ECOs add
-flops to existing leaves and leave the tree as it is. ``reg_clk`` reaches
-only the register side of the register port.
+flops to existing leaves and leave the tree as it is. The spare flops are on
+no clock tree. ``reg_clk`` reaches only the register side of the register
+port.
 
 Resets
 ------
@@ -69,7 +71,8 @@ owe. The block's own ready signals hold off every transfer while either
 level of the core is in reset, so no other sequencing is needed.
 
 In the ECO revision a core reset also clears the credit error flags; a
-register reset leaves them.
+register reset leaves them. In the metal revision a core reset also clears
+``CONTROL.RESERVE_OFF``, so the grant reserve is on after every core reset.
 
 Registers
 ---------
@@ -78,7 +81,10 @@ The register maps of both revisions are in the interface specification. The
 ECO revision reads version 0x02 in ``ID`` and adds ``CREDIT_ERROR`` at 0x48,
 which reads zero in the base revision, and it refuses a reservation with a
 slot count above 126 (``SLOTS`` - 2) as a count error, where the base
-refuses only counts above 128. Software tells the revisions apart by the
+refuses only counts above 128. The spare revision is the ECO revision with
+spare cells, and reads version 0x02 as well. The metal revision reads
+version 0x03 and adds ``CONTROL.RESERVE_OFF`` (bit 1), which turns the
+grant reserve off while set. Software tells the revisions apart by the
 version.
 
 Scan
@@ -88,9 +94,28 @@ The block has 35 scan chains, each from ``scan_in[i]`` to ``scan_out[i]``,
 shifted with ``scan_en`` and ``test_mode`` at 1 at 10 ns. Chains 0 to 31
 are the slices' four chains each (slice *i* on chains 4i to 4i+3, about
 1,640 flops each), with their pins above that slice. Chains 32 and 33 hold
-the top's ``core_clk`` flops (about 2,100 each) and chain 34 its
-``reg_clk`` flops (58 in the base revision, 63 in the ECO revision). No
-chain mixes the clocks. The output of a flop is inverted, so a chain
+the top's ``core_clk`` flops and chain 34 its ``reg_clk`` flops. No chain
+mixes the clocks, and no spare flop is on a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - ECO and spare revisions
+     - Metal revision
+   * - 0 to 31 (slice *i* on 4i to 4i+3)
+     - 1,642, 1,643, 1,643 and 1,644 flops in every slice
+     - the same
+   * - 32
+     - 2,109 flops, inverting
+     - 2,110 flops, straight (``RESERVE_OFF`` after ``hold``)
+   * - 33
+     - 2,102 flops, straight
+     - the same
+   * - 34
+     - 63 flops, inverting (58 in the base revision)
+     - the same
+ The output of a flop is inverted, so a chain
 inverts its data when it holds an odd number of flops; ``make check-scan``
 flushes and shifts every chain of the final netlist and states each chain's
 length and polarity.
@@ -120,11 +145,14 @@ Views
 
 The hand-off views of both levels are built by ``make handoff`` into
 ``build/handoff/<revision>/<level>/``, one folder for each revision in
-``HANDOFF_REVISIONS`` (``base`` and ``eco``). ``make handoff-base`` builds the
-base revision alone. The base revision is read from ``build/eca_slice`` and
-``build/eca_top`` and the ECO revision from ``build/eca_slice_eco`` and
-``build/eca_top_eco``, with the revision's own constraints where
-``constraints/<revision>`` holds them. The rule reads each final layout as
+``HANDOFF_REVISIONS`` (``base``, ``eco``, ``spare`` and ``metal``).
+``make handoff-base`` builds the base revision alone. The base revision is
+read from ``build/eca_slice`` and ``build/eca_top``, and every other one
+from ``build/<level>_<revision>``, except that the metal revision's slice
+is the spare slice. The spare set is the tape-out set, and the metal set is
+the tape-out set with the metal fix. The ECO, spare and metal revisions use
+the ECO revision's constraints in ``constraints/eco``, and the base ones
+where that folder has none. The rule reads each final layout as
 it stands and never starts the flow, so the layouts must be built first. It
 stops when an input is missing, when a session of the router fails or when
 one of the checks below fails. ``MANIFEST.txt`` in each revision's folder
@@ -211,6 +239,30 @@ sessions are in ``scripts/handoff_views.tcl`` and its checks in
        between backends 3 and 4, the register port, clocks, resets and test
        ports on the north edge, and LSB west in every bus except the scan
        buses. The supply pins are given by the abstract.
+
+Spare cells
+-----------
+
+The spare and metal revisions carry spare cells for late fixes in metal: 12
+groups in each slice, on two columns 31 um apart and six rows 28.8 um apart
+in the logic area, and 18 groups along the top's band, 33.5 um apart, none
+in a channel, over an SRAM or above the export bus channel. Every logic cell
+of a slice and of the band lies within 30 um of a spare. A group holds 17
+cells of the main threshold voltage (two ``SDFHx1`` scan flops, two
+``INVx1``, a ``BUFx4f``, two each of ``NAND2xp5``, ``NOR2xp33`` and
+``AND2x2``, and one each of ``OR2x2``, ``XOR2xp5``, ``NAND3xp33``,
+``AND4x1``, ``AOI22xp5`` and ``OAI21xp5``) and two ``TIELOx1`` tie cells.
+Cells are named ``spare_<group>_<kind>_<n>``, for example
+``spare_08_flop_0``.
+
+Every spare input is tied low through its group's tie cells, every output
+is open, and a spare flop's clock, scan enable and scan input are tied too,
+so the spares draw only leakage. A metal change moves inputs of a spare from
+its tie net to the signals it needs and connects its output. A spare flop
+takes its clock from a leaf net of the tree beside it and is stitched into
+the scan chain after a flop on that leaf. The metal revision uses 14 spares
+of groups 7 and 8 in the top, and the spare list that its stage writes
+(``spares_used.txt``) names them.
 
 The base revision gave the results below. The slice's own sign-off on the
 same layout reported 158.4 ps of setup slack at the slow corner and

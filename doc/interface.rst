@@ -717,7 +717,7 @@ that brings a slice's free count to the slot count lets it be granted with
 Scan chains
 ~~~~~~~~~~~
 
-The ``RESERVE_OFF`` flop joins the scan chain of the register block's
-``core_clk`` flops, one flop after the clock leaf's own chain link, which
-lengthens that chain by one. The integration notes give every chain's
-length.
+The ``RESERVE_OFF`` flop joins chain 32 right after ``hold``, on the same
+clock leaf. The chain grows from 2,109 to 2,110 flops, and because every
+flop's scan output is inverted the chain changes from inverting to
+straight. The integration notes give every chain's length.

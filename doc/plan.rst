@@ -429,7 +429,9 @@ per macro) were expected to add about 3,000 cells per slice, for about
 19,579, so the design has 205,539 (7.8% below 223,000). A lower ``SLOTS``
 only moves the count further away, so ``SLOTS`` stays at 128, the largest
 value that the plan allows. The signed-off layouts have 24,000 cells per
-slice and 18,220 in the top, 210,220 in all (5.7% below 223,000).
+slice and 21,480 in the top (after the hold buffers of run r10), 213,480 in
+all (4.3% below 223,000). The ECO revision has 24,011 per slice and 21,613
+in the top, 213,701 in all.
 
 RTL freeze
 ----------
@@ -652,8 +654,28 @@ check finds a marker beside a decap cell.
 
 Spare cells are counted apart from the functional cells. The size target
 keeps the functional count, and the spare and tie cells are never counted as
-logic toward it. The spare count and its share at each level are in the
-README beside the functional count.
+logic toward it. A spare cell keeps its name (``spare_<group>_<kind>_<n>``)
+when a metal change uses it, so it stays in the spare count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Functional cells
+     - Spare cells
+     - Share of the level
+   * - ``eca_slice``
+     - 24,011
+     - 228 (12 x 19)
+     - 0.94%
+   * - ``eca_top``
+     - 21,613
+     - 342 (18 x 19)
+     - 1.56%
+   * - whole design
+     - 213,701
+     - 2,166
+     - 1.00%
 
 Timing of the spare flops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -661,8 +683,11 @@ Timing of the spare flops
 A spare flop's clock pin is held at a constant by its tie cell, so the
 timer finds no clock at it. Its data pins are tied as well and its output
 drives nothing, so it starts and ends no path, and no exception is written
-for it. Where the sign-off command reads such a flop as an unclocked
-register, that finding is listed as it stands, with the spare flops named.
+for it. The sign-off command's clock, constraint and structure checks pass
+the spare slice and top with no entry for the spares (runs of the spare
+revision in the runs table), because an output that drives nothing is
+neither a constant output nor an unconstrained endpoint there. A spare that
+a metal change uses is an ordinary cell from then on.
 
 Reserve disable (ECO 3)
 -----------------------

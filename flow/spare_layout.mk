@@ -126,3 +126,18 @@ $(METAL_TOP)/final/eca_top.gds: $(METAL_TOP)/final/eca_top.def $(SPARE_SLICE)/fi
 final-eca_top_metal: $(METAL_TOP)/final/eca_top.odb $(METAL_TOP)/final/eca_top.gds
 
 metal-layout: final-eca_top_metal
+
+# pictures of the spare groups, drawn in the viewer offscreen
+SPARE_PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -threads $(THREADS)
+
+$(SPARE_TOP)/final/eca_top.png: $(SPARE_TOP)/final/eca_top.odb flow/lib/picture.tcl
+	@DEF=$(abspath $(SPARE_TOP)/final/eca_top.def) PICTURE=$(abspath $@) EXTRA_LEFS=$(abspath $(SPARE_SLICE_VIEWS)/eca_slice.lef) HIGHLIGHT='spare_*' \
+	  $(SPARE_PICTURE_RUN) flow/lib/picture.tcl > $(SPARE_TOP)/final/picture.log 2>&1 || { tail -20 $(SPARE_TOP)/final/picture.log; exit 1; }
+
+$(SPARE_SLICE)/final/eca_slice.png: $(SPARE_SLICE)/final/eca_slice.odb flow/lib/picture.tcl
+	@DEF=$(abspath $(SPARE_SLICE)/final/eca_slice.def) PICTURE=$(abspath $@) EXTRA_LEFS=$(PLATFORM)/lef/fakeregfile_128x64.lef HIGHLIGHT='spare_*' PICTURE_SIZE=800 \
+	  $(SPARE_PICTURE_RUN) flow/lib/picture.tcl > $(SPARE_SLICE)/final/picture.log 2>&1 || { tail -20 $(SPARE_SLICE)/final/picture.log; exit 1; }
+
+spare-pictures: $(SPARE_TOP)/final/eca_top.png $(SPARE_SLICE)/final/eca_slice.png
+
+.PHONY: spare-pictures

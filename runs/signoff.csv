@@ -38,6 +38,26 @@ eca_slice_eco,setup_slack_ns,0.139414
 eca_slice_eco,synth_cells,19361
 eca_slice_eco,timed_endpoints,28442
 eca_slice_eco,wire_length_um,182631
+eca_slice_spare,bench_credit_latency_cycles,4
+eca_slice_spare,bench_cycles,2492
+eca_slice_spare,bench_drain_rate_pct,100
+eca_slice_spare,bench_export_rate_pct,100
+eca_slice_spare,bench_grant_rate_pct,100
+eca_slice_spare,bench_workload_end_ns,2574
+eca_slice_spare,bench_workload_start_ns,559
+eca_slice_spare,cell_area_um2,4309.25
+eca_slice_spare,core_area_um2,10749.5
+eca_slice_spare,die_area_um2,11261.8
+eca_slice_spare,excepted_endpoints,0
+eca_slice_spare,exceptions,4
+eca_slice_spare,hold_slack_ns,0.010517
+eca_slice_spare,period_ns,1.25
+eca_slice_spare,power_mw,26.9426
+eca_slice_spare,setup_slack_ns,0.1394
+eca_slice_spare,spare_changes,0
+eca_slice_spare,synth_cells,19361
+eca_slice_spare,timed_endpoints,28442
+eca_slice_spare,wire_length_um,182790
 eca_top,bench_credit_latency_cycles,4
 eca_top,bench_cycles,2480
 eca_top,bench_drain_rate_pct,100

@@ -33,10 +33,12 @@ def main():
     parser.add_argument("--slice-report", required=True)
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--revision", default="", help="suffix of the configurations' names, such as _eco")
+    parser.add_argument("--slice-revision", help="the slice's suffix where it differs, as the metal top's spare slice")
     arguments = parser.parse_args()
+    slice_revision = arguments.revision if arguments.slice_revision is None else arguments.slice_revision
 
     try:
-        slice_drop = ir_drop(arguments.slice_report, "eca_slice" + arguments.revision)
+        slice_drop = ir_drop(arguments.slice_report, "eca_slice" + slice_revision)
         top_drop = ir_drop(arguments.top_report, "eca_top" + arguments.revision)
     except (ValueError, json.JSONDecodeError) as error:
         print(f"FAIL ir drop sum: {error}")

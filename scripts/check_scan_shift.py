@@ -180,7 +180,8 @@ def trace_chain(graph, number):
         if not port_ends:
             raise ScanError(f"chain {number} ends after {len(flops)} flops without reaching scan_out[{number}]")
         return {"number": number, "length": len(flops), "inverted": port_ends[0][3],
-                "first": flops[0] if flops else None, "last": flops[-1] if flops else None}
+                "first": flops[0] if flops else None, "last": flops[-1] if flops else None,
+                "flops": set(flops)}
 
 
 def check_box_wiring(graph, box_master, chains_per_box):
@@ -275,10 +276,15 @@ def prepare(arguments):
     chains = [trace_chain(graph, n) for n in numbers]
     registers = [n for n, i in reference.instances.items()
                  if any(g["type"] == "ff" for g in cells.get(i["master"], {}).get("groups", []))]
-    chained = sum(c["length"] for c in chains)
-    if chained != len(registers):
-        raise ScanError(f"the chains hold {chained} of {len(registers)} flops")
+    # spare flops stay off the chains until a metal change uses one
+    chained = set().union(*(c["flops"] for c in chains))
+    spares = {n for n in registers if n.startswith("spare_") and n not in chained}
+    if sum(c["length"] for c in chains) + len(spares) != len(registers) or not chained <= set(registers):
+        raise ScanError(f"the chains hold {len(chained)} of {len(registers) - len(spares)} flops")
+    if spares:
+        print(f"{len(spares)} spare flops are on no chain")
     for chain in chains:
+        del chain["flops"]
         print(f"chain {chain['number']}: {chain['length']} flops, {'inverting' if chain['inverted'] else 'straight'}, "
               f"{chain['first']} to {chain['last']}")
     wiring = []

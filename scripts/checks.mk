@@ -81,7 +81,7 @@ check-channels-bad:
 # static ir drop of both levels added up
 check-ir-sum:
 	@$(CHECK_PYTHON) scripts/check_ir_sum.py --slice-report $(CHECK_REPORT_eca_slice) --top-report $(CHECK_REPORT_eca_top) \
-	  $(if $(CHECK_REVISION),--revision $(CHECK_REVISION))
+	  $(if $(CHECK_REVISION),--revision $(CHECK_REVISION)) $(if $(CHECK_SLICE_REVISION),--slice-revision $(CHECK_SLICE_REVISION))
 
 check-ir-sum-bad:
 	$(call expect_fail,$(CHECK_PYTHON) scripts/check_ir_sum.py --slice-report tests/cases/ir_sum_over/eca_slice.json \
@@ -157,6 +157,8 @@ endef
 
 $(eval $(call flat_timing_rule,check-flat-timing,flat,,,))
 $(eval $(call flat_timing_rule,check-flat-timing-eco,flat-eco,$(BUILD)/eca_top_eco/final,$(BUILD)/eca_slice_eco/final, of the ECO revision))
+$(eval $(call flat_timing_rule,check-flat-timing-spare,flat-spare,$(BUILD)/eca_top_spare/final,$(BUILD)/eca_slice_spare/final, of the spare revision))
+$(eval $(call flat_timing_rule,check-flat-timing-metal,flat-metal,$(BUILD)/eca_top_metal/final,$(BUILD)/eca_slice_spare/final, of the metal revision))
 
 # the twenty worst hold ends at the fast corner, of the top alone (with the
 # slice's timing view) and flat, each with its class
@@ -199,9 +201,51 @@ ECO_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks-eco CHECK_STAGE=final \
 checks-eco: $(ECO_SRC)/applied
 	@$(MAKE) --no-print-directory -k checks $(ECO_CHECK_VARS)
 
-.PHONY: checks-eco
+# the spare and metal revisions; the metal top holds the spare slice
+SPARE_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks-spare CHECK_STAGE=final \
+	CHECK_DEF_eca_slice=$(BUILD)/eca_slice_spare/final/eca_slice.def CHECK_DEF_eca_top=$(BUILD)/eca_top_spare/final/eca_top.def \
+	CHECK_NETLIST_eca_slice=$(BUILD)/eca_slice_spare/final/eca_slice.v \
+	CHECK_NETLIST_eca_top=$(BUILD)/eca_top_spare/final/eca_top.v \
+	CHECK_SLICE_LEF=$(BUILD)/eca_slice_spare/views/eca_slice.lef \
+	CHECK_REPORT_eca_slice=$(BUILD)/signoff/eca_slice_spare/report.json \
+	CHECK_REPORT_eca_top=$(BUILD)/signoff/eca_top_spare/report.json CHECK_REVISION=_spare \
+	XSTATE_FILES="$(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(filter rtl/%,$(SIM_RTL_FILES))) $(filter-out rtl/%,$(SIM_RTL_FILES)) $(ECO_SRC)/tb/eca_xcheck_tb.sv"
 
-# worst setup and hold of the paths that the ECOs change, in both revisions
+METAL_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks-metal CHECK_STAGE=final \
+	CHECK_DEF_eca_slice=$(BUILD)/eca_slice_spare/final/eca_slice.def CHECK_DEF_eca_top=$(BUILD)/eca_top_metal/final/eca_top.def \
+	CHECK_NETLIST_eca_slice=$(BUILD)/eca_slice_spare/final/eca_slice.v \
+	CHECK_NETLIST_eca_top=$(BUILD)/eca_top_metal/final/eca_top.v \
+	CHECK_SLICE_LEF=$(BUILD)/eca_slice_spare/views/eca_slice.lef \
+	CHECK_REPORT_eca_slice=$(BUILD)/signoff/eca_slice_spare/report.json \
+	CHECK_REPORT_eca_top=$(BUILD)/signoff/eca_top_metal/report.json CHECK_REVISION=_metal CHECK_SLICE_REVISION=_spare \
+	XSTATE_FILES="$(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(filter rtl/%,$(SIM_RTL_FILES))) $(filter-out rtl/%,$(SIM_RTL_FILES)) $(METAL_SRC)/tb/eca_xcheck_tb.sv"
+
+# the spares of a level: tied, open, in the logic area and within reach of every logic cell
+METAL_SPARES_USED = $(BUILD)/eca_top_metal/metal/spares_used.txt
+
+check-spares:
+	@$(CHECK_PYTHON) scripts/check_spares.py eca_slice $(BUILD)/eca_slice_spare/final/eca_slice.def
+	@$(CHECK_PYTHON) scripts/check_spares.py eca_top $(BUILD)/eca_top_spare/final/eca_top.def \
+	  --lef $(BUILD)/eca_slice_spare/views/eca_slice.lef
+	@test -s $(METAL_SPARES_USED) || { echo "FAIL spare cells eca_top: no list of the metal change's spares"; exit 1; }
+	@$(CHECK_PYTHON) scripts/check_spares.py eca_top $(BUILD)/eca_top_metal/final/eca_top.def \
+	  --lef $(BUILD)/eca_slice_spare/views/eca_slice.lef $$(awk '{print "--used", $$1}' $(METAL_SPARES_USED))
+
+check-spares-bad: tests/cases/spares_bad.sed
+	@mkdir -p $(BAD_DIR)
+	@sed -f $< $(BUILD)/eca_slice_spare/final/eca_slice.def > $(BAD_DIR)/spares.def
+	@! cmp -s $(BUILD)/eca_slice_spare/final/eca_slice.def $(BAD_DIR)/spares.def || { echo "the edit left the DEF as it was"; exit 1; }
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_spares.py eca_slice $(BAD_DIR)/spares.def,check-spares,spare cells)
+
+checks-spare: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory -k checks check-spares $(SPARE_CHECK_VARS)
+
+checks-metal: $(METAL_SRC)/applied
+	@$(MAKE) --no-print-directory -k checks $(METAL_CHECK_VARS)
+
+.PHONY: checks-eco checks-spare checks-metal check-spares check-spares-bad check-flat-timing-spare check-flat-timing-metal
+
+# worst setup and hold of the paths that the ECOs change, in every revision
 eco_paths_run = CORNER=$(2) SDC=constraints/eca_top_func.sdc TOP_NETLIST=$(3)/eca_top.v TOP_SPEF=$(3)/eca_top_$(2).spef \
 	SLICE_NETLIST=$(4)/eca_slice.v SLICE_SPEF=$(4)/eca_slice_$(2).spef $(PNR_RUN) scripts/eco_paths.tcl \
 	> $(CHECKS_DIR)/eco-paths/$(1)_$(2).log 2>&1 || { tail -5 $(CHECKS_DIR)/eco-paths/$(1)_$(2).log; exit 1; }
@@ -211,8 +255,10 @@ report-eco-paths:
 	@for corner in slow fast; do \
 	  $(call eco_paths_run,base,$$corner,$(BUILD)/eca_top/final,$(BUILD)/eca_slice/final); \
 	  $(call eco_paths_run,eco,$$corner,$(BUILD)/eca_top_eco/final,$(BUILD)/eca_slice_eco/final); \
+	  $(call eco_paths_run,spare,$$corner,$(BUILD)/eca_top_spare/final,$(BUILD)/eca_slice_spare/final); \
+	  $(call eco_paths_run,metal,$$corner,$(BUILD)/eca_top_metal/final,$(BUILD)/eca_slice_spare/final); \
 	done
-	@for revision in base eco; do echo "== $$revision"; \
+	@for revision in base eco spare metal; do echo "== $$revision"; \
 	  cat $(CHECKS_DIR)/eco-paths/$${revision}_slow.log $(CHECKS_DIR)/eco-paths/$${revision}_fast.log | grep -E '^(slow|fast) '; done
 
 .PHONY: report-eco-paths

@@ -78,6 +78,11 @@ step eco-sources make eco-src
 background eco-function signoff run signoff/eca_top_eco.toml --only lock,design,bench --out "$out/eco-function"
 eco_job=$!
 
+# the metal revision's patched copy and its bench
+step metal-sources make metal-src
+background metal-function signoff run signoff/eca_top_metal.toml --only lock,design,bench --out "$out/metal-function"
+metal_job=$!
+
 step slice-place make place-eca_slice
 step slice-equivalence make equiv-eca_slice
 step slice-floorplan make check-floorplan-eca_slice
@@ -92,6 +97,7 @@ step own-checks-reject make check-slvt-bad check-utilization-bad check-scan-bad 
 finish slice-function "$slice_job"
 finish top-function "$top_job"
 finish eco-function "$eco_job"
+finish metal-function "$metal_job"
 
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]

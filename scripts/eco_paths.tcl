@@ -45,6 +45,10 @@ set groups [list \
   "credit check in the slices" [list -to [pins_of {g_slice*/u_credit.*/D}]] \
   "register port read" [list -to [pins_of {u_csr_regs.cross_rdata*/D}]] \
   "register port write" [list -to [pins_of {u_csr_regs.*/D}]]]
+set reserve_off [get_pins -quiet spare_08_flop_0/QN]
+if {[llength $reserve_off] > 0 && [llength [get_pins -quiet -of_objects [get_nets -of_objects $reserve_off]]] > 1} {
+  lappend groups "reserve off" [list -through $reserve_off]
+}
 if {[llength [get_pins -quiet {g_slice*/credit_error}]] > 0} {
   lappend groups "credit error read" [list -through [pins_of {g_slice*/credit_error}]]
   lappend groups "credit error clear" [list -through [pins_of {g_slice*/credit_error_clear}]]

@@ -1,4 +1,4 @@
-HANDOFF_REVISIONS ?= base eco
+HANDOFF_REVISIONS ?= base eco spare metal
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift
@@ -8,18 +8,22 @@ HANDOFF_CODE := scripts/handoff.mk scripts/handoff_views.tcl scripts/handoff_che
 # the base revision's layouts are in build/<level>, every other one's in build/<level>_<revision>
 revision_dir = $(BUILD)/$(1)$(if $(filter base,$(2)),,_$(2))
 
-# a revision's own constraints, where it has them, are in constraints/<revision>
-revision_sdc = $(firstword $(wildcard constraints/$(2)/$(1)_$(3).sdc) constraints/$(1)_$(3).sdc)
+# a revision's own constraints, where it has them, are in constraints/<revision>;
+# the spare and metal revisions keep the ECO revision's, and the metal top holds
+# the spare slice
+sdc_revision = $(if $(filter spare metal,$(1)),eco,$(1))
+slice_revision = $(if $(filter metal,$(1)),spare,$(1))
+revision_sdc = $(firstword $(wildcard constraints/$(call sdc_revision,$(2))/$(1)_$(3).sdc) constraints/$(1)_$(3).sdc)
 mode_sdcs = $(foreach mode,$(HANDOFF_MODES),$(mode):$(call revision_sdc,$(1),$(2),$(mode)))
 
 # in recipes, where the stem is the revision
-slice_final = $(call revision_dir,eca_slice,$*)/final
-slice_views = $(call revision_dir,eca_slice,$*)/views
+slice_final = $(call revision_dir,eca_slice,$(call slice_revision,$*))/final
+slice_views = $(call revision_dir,eca_slice,$(call slice_revision,$*))/views
 top_final = $(call revision_dir,eca_top,$*)/final
 slice_inputs = $(addprefix $(slice_final)/eca_slice,.odb .def .v .gds $(VIEW_CORNERS:%=_%.spef)) $(slice_final)/corners.txt $(slice_final)/timing.rpt \
-  $(slice_views)/eca_slice.lef $(VIEW_CORNERS:%=$(slice_views)/eca_slice_%.lib) $(wildcard constraints/$*/*.sdc)
+  $(slice_views)/eca_slice.lef $(VIEW_CORNERS:%=$(slice_views)/eca_slice_%.lib) $(wildcard constraints/$(call sdc_revision,$*)/*.sdc)
 top_inputs = $(addprefix $(top_final)/eca_top,.odb .def .v .gds _slow.spef _fast.spef) $(top_final)/corners.txt $(top_final)/timing.rpt \
-  $(VIEW_CORNERS:%=$(slice_views)/eca_slice_%.lib) $(slice_final)/eca_slice.gds $(wildcard constraints/$*/*.sdc)
+  $(VIEW_CORNERS:%=$(slice_views)/eca_slice_%.lib) $(slice_final)/eca_slice.gds $(wildcard constraints/$(call sdc_revision,$*)/*.sdc)
 
 HANDOFF_KEYS := $(foreach revision,$(HANDOFF_REVISIONS),$(HANDOFF_WORK)/$(revision)/eca_slice.key $(HANDOFF_WORK)/$(revision)/eca_top.key)
 HANDOFF_SLICES := $(HANDOFF_REVISIONS:%=$(HANDOFF_WORK)/%/eca_slice.done)
