@@ -260,7 +260,7 @@ is open, and a spare flop's clock, scan enable and scan input are tied too,
 so the spares draw only leakage. A metal change moves inputs of a spare from
 its tie net to the signals it needs and connects its output. A spare flop
 takes its clock from a leaf net of the tree beside it and is stitched into
-the scan chain after a flop on that leaf. The metal revision uses 14 spares
+the scan chain after a flop on that leaf. The metal revision uses 15 spares
 of groups 7 and 8 in the top, and the spare list that its stage writes
 (``spares_used.txt``) names them.
 

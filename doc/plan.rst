@@ -718,7 +718,9 @@ plus 2 is an inverter on bit 1 of the compare operand and a carry chain
 from that bit. Bit 1 is taken instead from an ``XOR2`` of the operand bit
 with the flop's inverted output, and the carry from an ``AND2`` of the two,
 so the add is 0 while the bit is set. The count error's legal term becomes
-an ``OAI21`` of the two compare terms with the inverted output. The write
+an ``OAI21`` of the two compare terms with the inverted output, buffered by
+a ``BUFx4f`` because the ``OAI21`` alone drives its twelve loads with 357 ps
+of slew, over the 320 ps limit. The write
 needs a decode of address 0x04, a multiplexer and a reset gate, and the
 read-back a decode, a ``NOR2`` and an ``OR2`` into read data bit 1. The ID
 version 0x03 reconnects read data bit 8 to its base input, since the base
@@ -743,6 +745,7 @@ lacks a third ``AND2``, so the compare cells come from group 7 beside it.
    * - 7
      - 252.6, 189.5
      - ``XOR2`` and ``AND2`` on compare bit 1, ``OAI21`` on the legal term
+       and ``BUFx4f`` to drive its twelve loads
 
-Fourteen spare cells are used and no tie cell is removed. The inputs of a
+Fifteen spare cells are used and no tie cell is removed. The inputs of a
 used spare leave its tie net, and the tie cell keeps driving the others.

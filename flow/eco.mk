@@ -46,8 +46,10 @@ model-eco: $(ECO_SRC)/applied
 METAL_SRC := build/metal/src
 METAL_BENCH_DIR := build/metal/bench
 METAL_PATCHES = $(ECO_PATCHES) eco/metal/reserve_off.patch $(sort $(wildcard eco/metal/bench*.patch))
-METAL_BENCH_RUNS ?= workload.1 grant.1 credit.1 core_reset.1 reg_reset.1 errors.1 registers.1 stall.1 \
-  slots.1 random.1 random.2 eco.1
+
+# workload and grant run at both settings of RESERVE_OFF, slots takes the stall checks
+METAL_BENCH_RUNS ?= workload.1 grant.1 credit.1 core_reset.1 reg_reset.1 errors.1 registers.1 slots.1 \
+  random.1 random.2 eco.1 metal.1
 
 $(METAL_SRC)/key: FORCE
 	$(call write_key,$(METAL_PATCHES) $(shell find $(ECO_TREES) -type f))

@@ -191,6 +191,26 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 4,285.5, 3,221.3
      - 24,011, 21,613
+   * - `r13 <r13_spare_metal.rst>`_
+     - ``eca_slice`` spare, ``eca_top`` spare
+     - spare stage, sign-off
+     - +0.139, +0.043
+     - 0
+     - +0.0105, +0.0155 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 4,309.3, 3,257.0
+     - 24,239, 21,955 (228 and 342 spare)
+   * - `r13 <r13_spare_metal.rst>`_
+     - ``eca_top`` metal
+     - ECO 3 in metal, sign-off
+     - +0.041
+     - 0
+     - +0.0153 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 3,257.0
+     - 21,955 (342 spare, 15 used)
 
 Cell count
 ----------
@@ -250,3 +270,9 @@ the routed databases of runs r02 and r03, and of runs r05 and r08.
      -
      -
      - 213,701
+   * - routed, spare and metal revisions (r13), spare cells apart
+     -
+     - 24,011 and 21,613
+     -
+     -
+     - 213,701, and 2,166 spare (8 x 228 + 342)

@@ -99,3 +99,51 @@ eca_top_eco,setup_slack_ns,0.042161
 eca_top_eco,synth_cells,10811
 eca_top_eco,timed_endpoints,27254
 eca_top_eco,wire_length_um,390500
+eca_top_metal,bench_credit_latency_cycles,4
+eca_top_metal,bench_cycles,5012
+eca_top_metal,bench_drain_rate_pct,100
+eca_top_metal,bench_export_rate_pct,100
+eca_top_metal,bench_grant_rate_pct,100
+eca_top_metal,bench_reserve_off_credit_latency_cycles,4
+eca_top_metal,bench_reserve_off_drain_rate_pct,100
+eca_top_metal,bench_reserve_off_export_rate_pct,100
+eca_top_metal,bench_reserve_off_grant_rate_pct,100
+eca_top_metal,bench_reserve_off_workload_end_ns,5724
+eca_top_metal,bench_reserve_off_workload_start_ns,3705
+eca_top_metal,bench_workload_end_ns,2574
+eca_top_metal,bench_workload_start_ns,559
+eca_top_metal,cell_area_um2,3257.03
+eca_top_metal,core_area_um2,121634
+eca_top_metal,die_area_um2,122886
+eca_top_metal,excepted_endpoints,966
+eca_top_metal,exceptions,12
+eca_top_metal,hold_slack_ns,0.015341
+eca_top_metal,max_delays_ns,6.25
+eca_top_metal,metal_cells,0
+eca_top_metal,period_ns,1.25
+eca_top_metal,power_mw,220.95
+eca_top_metal,setup_slack_ns,0.040941
+eca_top_metal,synth_cells,10607
+eca_top_metal,timed_endpoints,27258
+eca_top_metal,wire_length_um,391052
+eca_top_spare,bench_credit_latency_cycles,4
+eca_top_spare,bench_cycles,2492
+eca_top_spare,bench_drain_rate_pct,100
+eca_top_spare,bench_export_rate_pct,100
+eca_top_spare,bench_grant_rate_pct,100
+eca_top_spare,bench_workload_end_ns,2574
+eca_top_spare,bench_workload_start_ns,559
+eca_top_spare,cell_area_um2,3257.03
+eca_top_spare,core_area_um2,121634
+eca_top_spare,die_area_um2,122886
+eca_top_spare,excepted_endpoints,960
+eca_top_spare,exceptions,12
+eca_top_spare,hold_slack_ns,0.015474
+eca_top_spare,max_delays_ns,6.25
+eca_top_spare,period_ns,1.25
+eca_top_spare,power_mw,220.947
+eca_top_spare,setup_slack_ns,0.042546
+eca_top_spare,spare_changes,0
+eca_top_spare,synth_cells,10811
+eca_top_spare,timed_endpoints,27254
+eca_top_spare,wire_length_um,390693

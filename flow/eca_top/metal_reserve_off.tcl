@@ -111,9 +111,13 @@ foreach iterm [$legal getITerms] {
     lappend legal_loads [$iterm getInst] [[$iterm getMTerm] getName]
   }
 }
-set legal_next [eco_net eco3_count_legal]
+# The gate alone gave 357 ps of slew at its twelve loads, over the 320 ps
+# limit, so the group's buffer drives them.
+set legal_gate [eco_net eco3_count_legal_gate]
 connect_pins [spare spare_07_oai21_0] [list A1 [pin_net $below_reserve A] A2 [pin_net $below_reserve B] \
-  B $reserve_off_n Y $legal_next]
+  B $reserve_off_n Y $legal_gate]
+set legal_next [eco_net eco3_count_legal]
+connect_pins [spare spare_07_buf_0] [list A $legal_gate Y $legal_next]
 foreach {load pin} $legal_loads {
   eco_connect $load $pin $legal_next
 }
