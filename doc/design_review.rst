@@ -238,8 +238,8 @@ were found sound; the findings below were fixed before the patch.
      - medium
      - The credit latency is stated for the rule with which a reservation
        entered the head.
-     - ``metal`` (write while a reservation waits); ``credit`` at both
-       settings
+     - ``metal`` (write while a reservation waits, and the credit latency
+       with the bit set); ``credit`` with the bit clear
    * - M3-3
      - A ``CONTROL`` write that waits across a core reset is performed
        after the hold-off, so the first reservation after the reset can be

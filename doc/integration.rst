@@ -138,7 +138,8 @@ Sign-off counts each SRAM at 6.1 mW and the block at 220.9 mW at the
 workload (base revision, run r10). With that pattern the static drop is
 0.22% in a slice and 1.34% from the bumps to the slices and the top's cells,
 1.56% added up. The ECO revision adds 11 cells to each slice and 117 to the
-top and draws the same power within 0.1%.
+top and draws the same power within 0.1%. The spare and metal revisions draw
+220.95 mW with the same drop (run r13), since the spares only leak.
 
 Views
 -----
@@ -324,6 +325,17 @@ top was built with. The top keeps its 2,876 pins in the crossbar's order,
 its GDS holds the ECO slice with the shapes of its own GDS, and its
 functional constraints read back give the source's worst slacks (38.3 ps
 of setup at SS, 15.8 ps of hold at FF).
+
+The spare and metal revisions' views, built from the final layouts of run
+r13, passed the same checks. The spare slice keeps the ECO slice's 622 pins
+and its models equal the views that the spare and metal tops were built
+with. Both tops keep their 2,876 pins in the crossbar's order, their GDS
+hold the spare slice with the shapes of its own GDS, and their functional
+constraints read back give the source's worst slacks (spare 38.2 ps of
+setup at SS and 15.8 ps of hold at FF, metal 38.9 ps and 15.7 ps). The
+metal top's slow model gives a minimum ``core_clk`` period of 1,139.5 ps
+against the spare top's 1,106.3 ps, from the new paths of ``RESERVE_OFF``
+into the head register and read data bit 1.
 
 The top's typical extraction is made with the typical libraries alone,
 because the extraction moves a few values with the libraries loaded. It

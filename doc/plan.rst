@@ -347,6 +347,16 @@ block's own run does. In the top this took the routed cell count from
 and on the register port's inputs, and raised the worst hold at FF from
 1.5 ps to 17.7 ps in flat timing (run r10).
 
+The spare and metal revisions keep the ECO revision's placement, so the
+top's 4,613 hold buffers (cells named ``hold*`` in the final layout) and its
+worst setup path, from ``bk_ready[7]`` through its input buffer and five
+hold buffers into slice 7 (+37.9 ps in the base revision), stay as they
+are. A rebuild of the top would stitch the band's chains in placement order
+after the tree and give each short stitch one delay cell at its sink, where
+repair now strings buffers, and would repair the hold of the ``bk_ready``
+inputs inside the slice, next to the register that samples them, so that
+the buffers no longer sit on the top's part of the 625 ps budget.
+
 Grant loop
 ~~~~~~~~~~
 
