@@ -191,8 +191,17 @@ The metal revision's testbench (12 runs, ``eco/metal/bench.patch``) passed
 on the metal RTL with grant, export and drain rates of 100% and a credit
 latency of 4 cycles at both settings of the bit, coverage of 100% of lines
 and branches, and 28 of 30 mutants and 20 of 20 control mutants caught (the
-two survivors are those of the ECO revision). Every new check failed on
-the ECO revision's RTL.
+two survivors are those of the ECO revision). On the ECO revision's RTL
+(with the bench's ``+id_version=02``, since the ID check alone fails every
+run there) every run that holds an ECO 3 check failed at its first one, for
+example ``registers`` with ``CONTROL after writing ones (04) reads
+00000001, expected 00000003`` and ``reserve_edge`` with ``wave 42000011 with
+count 127 refused, entering the head 1 edges after the access edge of a
+write of RESERVE_OFF from 0 to 1``. Three later checks were not seen to fail
+on their own there, since a run stops at its first failure: the two
+queued-behind cases of the write timing and the write that waits across a
+core reset. The random runs toggled the bit but granted no count of 127 or
+128 while it was set.
 
 The spare flops, with their clock pins tied, drew no finding from the
 structure, clocks or constrained checks, so no allowance or exception was
