@@ -197,11 +197,27 @@ run there) every run that holds an ECO 3 check failed at its first one, for
 example ``registers`` with ``CONTROL after writing ones (04) reads
 00000001, expected 00000003`` and ``reserve_edge`` with ``wave 42000011 with
 count 127 refused, entering the head 1 edges after the access edge of a
-write of RESERVE_OFF from 0 to 1``. Three later checks were not seen to fail
-on their own there, since a run stops at its first failure: the two
-queued-behind cases of the write timing and the write that waits across a
-core reset. The random runs toggled the bit but granted no count of 127 or
-128 while it was set.
+write of RESERVE_OFF from 0 to 1``. Three later checks were then run alone
+on the ECO RTL, from scratch copies of the testbench that skip the cases
+before them (not committed), and failed there while passing on the metal
+RTL:
+
+- a reservation queued behind one answered at the access edge, write from 1
+  to 0: ``wave 4a000012 with count 127 refused, taken at edge 1624 behind a
+  reservation answered at the access edge 1625 of a write of RESERVE_OFF
+  from 1 to 0``;
+- a handshake at the access edge with the head answered there, write from
+  0 to 1: ``wave 3e000012 with count 127 refused, taken at edge 1624 behind
+  a reservation answered at the access edge 1624 of a write of RESERVE_OFF
+  from 0 to 1``;
+- a write that waits across a core reset: ``CONTROL after a write raised
+  during a core reset (04) reads 00000000, expected 00000002``.
+
+The opposite direction of each edge case cannot fail on the ECO RTL, which
+behaves as if the bit were always clear, and the grant that follows the
+waiting write was not reached alone, since the read-back before it stops
+the run. The random runs toggled the bit but granted no count of 127 or 128
+while it was set.
 
 The spare flops, with their clock pins tied, drew no finding from the
 structure, clocks or constrained checks, so no allowance or exception was
