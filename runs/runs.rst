@@ -211,6 +211,17 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 3,257.0
      - 21,955 (342 spare, 15 used)
+   * - `r14 <r14_release_clean.rst>`_
+     - ``eca_slice`` spare, ``eca_top`` spare, ``eca_top`` metal
+     - clean clone, all four revisions rebuilt, release sign-off of all
+       seven configurations
+     - +0.139, +0.043, +0.041
+     - 0
+     - +0.0105, +0.0155, +0.0153 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 4,309.3, 3,257.0, 3,257.0
+     - 24,239, 21,955, 21,955
 
 Cell count
 ----------
