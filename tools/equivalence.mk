@@ -9,6 +9,7 @@ EQ_NETLIST_eca_top ?= build/eca_top/synth/eca_top.v
 # an ECO level proves ECO_NETLIST when it is given, such as the layout's final netlist
 EQ_NETLIST_eca_slice_eco ?= $(or $(ECO_NETLIST),build/eca_slice_eco/synth/eca_slice.v)
 EQ_NETLIST_eca_top_eco ?= $(or $(ECO_NETLIST),build/eca_top_eco/synth/eca_top.v)
+EQ_NETLIST_eca_top_metal ?= $(or $(ECO_NETLIST),build/eca_top_metal/synth/eca_top.v)
 
 EQ_COMMA := ,
 EQ_SPACE := $(subst ,, )
@@ -19,12 +20,16 @@ EQ_BOXES_eca_top = --blackbox eca_slice
 EQ_CLOCKS_eca_slice_eco = $(EQ_CLOCKS_eca_slice)
 EQ_CLOCKS_eca_top_eco = $(EQ_CLOCKS_eca_top)
 EQ_BOXES_eca_top_eco = $(EQ_BOXES_eca_top)
+EQ_CLOCKS_eca_top_metal = $(EQ_CLOCKS_eca_top)
+EQ_BOXES_eca_top_metal = $(EQ_BOXES_eca_top)
 
 # cells of a layout netlist that carry no logic, such as taps and fill
 EQ_IGNORED_CELLS_eca_slice ?=
 EQ_IGNORED_CELLS_eca_top ?=
 EQ_IGNORED_CELLS_eca_slice_eco ?=
 EQ_IGNORED_CELLS_eca_top_eco ?=
+# the metal top's layout netlist carries its taps and the decaps of the spare stage's fill
+EQ_IGNORED_CELLS_eca_top_metal ?= TAPCELL_ASAP7_75t_R $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_R)
 
 # The checker refuses inputs in its working folder and any path through a
 # link, and build/ is one, so it runs in the real folder with in/ below it.
@@ -82,10 +87,11 @@ $(foreach level,eca_slice eca_top,$(eval $(call equiv_rules,$(level),$(level))))
 # An ECO level's proof is keyed on the path and content of its netlist, because
 # ECO_NETLIST can name an older file than the last one proved.
 $(foreach level,eca_slice_eco eca_top_eco,$(eval $(call equiv_rules,$(level),$(level:_eco=),build/$(level)/equiv.key)))
+$(eval $(call equiv_rules,eca_top_metal,eca_top,build/eca_top_metal/equiv.key))
 
-build/eca_slice_eco/equiv.key build/eca_top_eco/equiv.key: build/%/equiv.key: FORCE
+build/eca_slice_eco/equiv.key build/eca_top_eco/equiv.key build/eca_top_metal/equiv.key: build/%/equiv.key: FORCE
 	$(call write_key,$(EQ_NETLIST_$*) $(SYNTH_SOURCES_$*))
 
 equiv: equiv-eca_slice equiv-eca_top
 
-.PHONY: equiv equiv-eca_slice equiv-eca_top equiv-eca_slice_eco equiv-eca_top_eco
+.PHONY: equiv equiv-eca_slice equiv-eca_top equiv-eca_slice_eco equiv-eca_top_eco equiv-eca_top_metal
