@@ -180,7 +180,10 @@ The metal top's [frozen] check reads base layers, outline, pins, pin order,
 placement and clock tree unchanged, with ``spare_08_flop_0`` the one
 exception on the clock tree, and 0 cells added, removed, resized or moved.
 Its equivalence and RTL checks compare the metal netlist with the RTL
-patched by ECO 1, 2 and 3. Flat timing of both revisions passed in both
+patched by ECO 1, 2 and 3, and the project's own equivalence rule
+(``make equiv-eca_top_metal ECO_NETLIST=build/eca_top_metal/final/eca_top.v``,
+see tools/) proved the same final netlist, spares included, equivalent to
+that RTL with the taps and decaps left out. Flat timing of both revisions passed in both
 modes at both corners (setup at SS +143.7 ps spare, +110.5 ps metal; hold
 at FF +12.8 ps in both), and so did the own checks of both revisions,
 among them the spare check (every logic cell within 28.7 um of a spare in
