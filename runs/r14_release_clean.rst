@@ -12,8 +12,9 @@ an empty folder, ran
     make signoff SIGNOFF_FLAGS=--release
 
 and then ``make handoff``. Commit c234756 is the one whose layouts and
-sign-off runs give the figures of run r13; the commits after it change
-documents only.
+sign-off runs give the figures of run r13. The commits after it change
+documents and add the metal top's equivalence rule (tools/), which
+``make signoff`` does not run.
 
 ``make signoff`` built both levels of the base revision, the ECO stages on
 them, the spare stages on the ECO revision's final layouts and ECO 3 on the
