@@ -262,3 +262,31 @@ report-eco-paths:
 	  cat $(CHECKS_DIR)/eco-paths/$${revision}_slow.log $(CHECKS_DIR)/eco-paths/$${revision}_fast.log | grep -E '^(slow|fast) '; done
 
 .PHONY: report-eco-paths
+
+# the top's hold-repair cells by class, at FF with the spare slice's view
+HOLD_REPAIR_DIR := $(CHECKS_DIR)/hold-repair
+hold_repair_run = REPORT=$(HOLD_REPAIR_DIR)/$(2).txt HOLD_CELLS='hold*' SLICE_LIB=$(BUILD)/eca_slice_spare/views/eca_slice_fast.lib \
+	TOP_NETLIST=$(BUILD)/$(1)/final/eca_top.v TOP_SPEF=$(BUILD)/$(1)/final/eca_top_fast.spef SDC=constraints/eca_top_func.sdc $(3) \
+	$(PNR_RUN) scripts/hold_repair_classes.tcl
+
+report-hold-repair:
+	@mkdir -p $(HOLD_REPAIR_DIR)
+	@for revision in metal respin; do \
+	  $(call hold_repair_run,eca_top_$$revision,$$revision) > $(HOLD_REPAIR_DIR)/$$revision.log 2>&1 || { tail -5 $(HOLD_REPAIR_DIR)/$$revision.log; exit 1; }; \
+	  echo "== $$revision"; cat $(HOLD_REPAIR_DIR)/$$revision.txt; \
+	done
+
+# the respin's target of 2,000 cells at most
+check-hold-repair-respin:
+	@mkdir -p $(HOLD_REPAIR_DIR)
+	@$(call hold_repair_run,eca_top_respin,respin-check,MAX_CELLS=2000) > $(HOLD_REPAIR_DIR)/respin-check.log 2>&1 || { tail -5 $(HOLD_REPAIR_DIR)/respin-check.log; \
+	  echo "FAIL hold repair of the respin"; exit 1; }
+	@cat $(HOLD_REPAIR_DIR)/respin-check.txt
+	@echo "PASS hold repair: the respin's top has at most 2,000 hold-repair cells"
+
+# the metal revision's layout holds 4,613 and must fail the same check
+check-hold-repair-bad:
+	@mkdir -p $(HOLD_REPAIR_DIR)
+	$(call expect_fail,$(call hold_repair_run,eca_top_metal,metal-check,MAX_CELLS=2000),check-hold-repair,hold repair)
+
+.PHONY: report-hold-repair check-hold-repair-respin check-hold-repair-bad
