@@ -297,3 +297,85 @@ were found sound; the findings below were fixed before the patch.
      - The notes cover both revisions and the hand-off list, and the
        exception names ``spare_08_flop_0`` alone.
      - the metal configuration's frozen check
+   * - RS-1
+     - The trunk pads that close the 30 ps gap at FF are buffers whose
+       delay at SS is about 1.9 times that at FF, so two of them turn the
+       SS gap from the slices 17 ps late to about 38 ps early, and every
+       path across the boundary moves with them.
+     - high
+     - The plan states that the port budgets count from the mean arrival
+       over every register clock pin, in which the slices are 8 of about
+       4,300, so the budgets move with the top's registers. It tables the
+       shift for each class at both corners, with the margin that each one
+       has on the metal revision.
+     - the respin's sign-off in both modes at SS and FF, and
+       ``check-flat-timing-respin``
+   * - RS-2
+     - Nothing in the plan raised the worst setup path, ``bk_ready[7]``
+       into slice 7 (+37.8 ps at SS behind five hold buffers), to the
+       +90 ps target, and the pads take up to 55 ps from it at SS.
+     - medium
+     - The plan gives the path's budget: 167 ps of its delay at SS is hold
+       buffers, whose need at FF is the gap that the balance removes. The
+       finding's count of 35 cells within reach assumed that the slices'
+       port registers weigh in the mean arrival, which they do not.
+     - the configuration's setup goals, and the ``bk_ready`` group of
+       ``report-eco-paths``
+   * - RS-3
+     - The hold aim was derived from the top-to-top group of flat timing
+       only, in the functional mode, and the table named the metal run
+       r13 while the class table named it r15.
+     - medium
+     - The derivation also reads sign-off's figure, which covers every
+       port path and equals the functional one in the shift mode, and the
+       flat groups across the boundary, which held over +30 ps. The class
+       table is run r15, read on the layout of run r13.
+     - the configuration's hold goals in both modes, and
+       ``check-flat-timing-respin``
+   * - RS-4
+     - Grouping a chain's flops by leaf can move its last flop, which
+       must stay last, and a stitch between two leaves can see the
+       capturing clock far later than the launching one.
+     - medium
+     - The first and last flops stay out of the grouping. Leaves keep the
+       placement order, since an order by arrival would send about 480
+       stitches across the band, and a stitch between leaves that misses
+       the aim gets its delay cell like any other.
+     - the tree stage's log of stitches between leaves, ``check-scan`` on
+       the respin, the scan stitch group of ``report-eco-paths``
+   * - RS-5
+     - The delay cells' steps used the FF delay without the derate, so a
+       ``BUFx2`` (13.7 ps with the early derate) was chosen for a 15 ps
+       shortfall, and ``HB1xp67`` was left out.
+     - low
+     - Steps from the derated FF delay of the R cells: ``BUFx2`` to
+       13 ps, ``HB1xp67`` to 15, ``HB2xp67`` to 21, ``HB3xp67`` to 29 and
+       ``HB4xp67`` to 37.
+     - the tree stage's log of delay cells by master
+   * - RS-6
+     - A count of cells named by the repair would leave out the stitch
+       delay cells, and the metal top has 4,623 hold buffers, not the
+       base revision's 4,613, since ECO 2 added ten.
+     - medium
+     - Stitch delay cells are named ``hold_stitch_*``, so the count of
+       ``hold*`` takes them in, and the records quote 4,623 for the metal
+       top. Trunk pads are clock cells and are counted with the tree.
+     - ``check-hold-repair-respin``
+   * - RS-7
+     - Removing over 2,600 R buffers raises the top's SLVT share, which
+       the plan did not state.
+     - low
+     - Rejected with figures: the metal top has 3.08% SLVT, which rises
+       to about 3.5% without those buffers, far under 35%.
+     - ``check-slvt`` on the respin
+   * - RS-8
+     - The chains are stitched again after the tree, where CI does not
+       reach, so a chain that took another clock's flop or ended on a
+       synchronizer would pass CI.
+     - low
+     - The stitch keeps each chain's flops and its last flop, so clocks
+       and the synchronizer rule stay as placed. The scan shift
+       simulation traces every chain of the routed netlist, requires every
+       flop on one, and shifts flush and random patterns through it.
+     - ``check-scan`` in ``checks-respin``, and sign-off's crossings check
+       on the respin

@@ -340,22 +340,117 @@ plus 50 ps of top wire and buffer (675 ps for ``bk_*``, 700 ps for
 Hold margins
 ~~~~~~~~~~~~
 
-The timing repair of both levels aims 15 ps above every hold limit, because
-flat timing reads hold inside a block a few picoseconds worse than the
-block's own run does. In the top this took the routed cell count from
-18,220 to 21,480, nearly all of it hold buffers on scan stitches in the band
-and on the register port's inputs, and raised the worst hold at FF from
-1.5 ps to 17.7 ps in flat timing (run r10).
-
-The spare and metal revisions keep the ECO revision's placement, so the
-top's 4,613 hold buffers (cells named ``hold*`` in the final layout) and its
+Releases 1.0 and 1.1 repair hold at both levels to 15 ps above every limit,
+because flat timing reads hold inside a block a few picoseconds worse than
+the block's own run does. In the top this took the routed cell count from
+18,220 to 21,480 (run r10). The spare and metal revisions keep that
+placement, so the top's 4,613 hold buffers (cells named ``hold*``) and its
 worst setup path, from ``bk_ready[7]`` through its input buffer and five
-hold buffers into slice 7 (+37.9 ps in the base revision), stay as they
-are. A rebuild of the top would stitch the band's chains in placement order
-after the tree and give each short stitch one delay cell at its sink, where
-repair now strings buffers, and would repair the hold of the ``bk_ready``
-inputs inside the slice, next to the register that samples them, so that
-the buffers no longer sit on the top's part of the 625 ps budget.
+hold buffers into slice 7, stay in them.
+
+``make report-hold-repair`` sorts the top's hold-repair cells by the worst
+hold end that each one drives, at FF in the functional mode with the
+slice's timing view. The slack before repair is the slack less the delay of
+the repair cells on that path. On the metal revision's layout of run r13
+(run r15, 4,623 cells, the base revision's 4,613 and ECO 2's ten):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Ends
+     - Slack before repair, median (ps)
+     - Clock at start / end, median (ps)
+   * - scan stitch in the band
+     - 3,464
+     - 2,386
+     - +7.8
+     - 228.1 / 228.6
+   * - into a slice
+     - 459
+     - 134
+     - -15.2
+     - port or 224.6 / 258.1
+   * - register port input
+     - 50
+     - 25
+     - -8.3
+     - port / 37.1
+   * - reset
+     - 16
+     - 10
+     - +16.8
+     - 339.0 / 238.1
+   * - other
+     - 634
+     - 364
+     - +1.3
+     - 229.0 / 228.9
+
+The causes and fixes, by class:
+
+- Scan stitches. Most stitches join two flops of one clock leaf and met hold
+  by about 8 ps before any repair, and the 15 ps aim gave each of them one
+  to three ``BUFx2`` or ``BUFx4``. Stitches with the capturing flop's clock
+  5 to 20 ps later than the launching one, which joins two leaves, needed
+  the most. The respin stitches the band's chains again after the tree, so
+  that each leaf's flops follow one another, and gives each stitch that
+  still misses the aim one delay cell at its sink, sized for the shortfall.
+- Paths into a slice. The credit inputs (``cr_*``, 259 cells), the
+  scan inputs of the slices' chains (130), ``bk_ready`` (35) and the top's
+  registers that drive slice pins take their hold from the slice's view.
+  At FF the slices' registers (clock pin plus the view's earliest inner
+  latency of 112.5 ps) were clocked 30 ps after the top's registers on the
+  extracted layout, and 17 ps after them at SS, although the tree had
+  balanced the two within 3 ps on estimated wires. The trunk's extracted
+  delay is larger than its estimate. The respin balances the trunk again on
+  the extracted wires after the first detailed route. What remains of the
+  class is the slice's inner clock latency against its short path from the
+  pin to the sampling register, which lies inside the slice, so those ends
+  keep their buffers in this release.
+- Register port inputs, reset and other. These are input ports with a
+  minimum delay of zero into registers by their pins (``res_data``,
+  ``exp_data``, ``csr_*``), queue and copy registers loaded straight from
+  their neighbours, and the reset stages. Their causes are the aim and the
+  port budgets, which are fixed, so the derived aim is their fix.
+
+The aim is derived from what the flow's own final report, sign-off and flat
+timing read at FF on the same layouts. The flow's report is the last repair
+round's own timing, on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Repair aim
+     - Flow's final report
+     - Sign-off
+     - Flat, top to top
+   * - r08
+     - none at the band
+     - not kept
+     - +2.3 ps
+     - +1.5 ps
+   * - r10
+     - 15 ps
+     - +17.5 ps
+     - +16.7 ps
+     - +17.7 ps
+   * - r13 (metal)
+     - 15 ps
+     - +15.0 ps
+     - +15.3 ps
+     - +17.7 ps
+
+Sign-off read up to 0.8 ps below the flow (r10), and flat timing up to
+0.8 ps below sign-off (r08). Sign-off's figure covers every port path, and
+the shift mode read the same hold at FF as the functional mode in each run.
+The flat groups across the boundary, top to slice and slice to top, held
+over +30 ps. The specification's target of +5 ps in both therefore needs an
+aim of 5 + 0.8 + 0.8 = 6.6 ps, which is rounded up to 7 ps for the respin.
+The 8 ps hold uncertainty stays in the constraints as it is. Releases 1.0
+and 1.1 keep their 15 ps.
 
 Grant loop
 ~~~~~~~~~~
@@ -759,3 +854,161 @@ lacks a third ``AND2``, so the compare cells come from group 7 beside it.
 
 Fifteen spare cells are used and no tie cell is removed. The inputs of a
 used spare leave its tie net, and the tie cell keeps driving the others.
+
+Respin revision
+---------------
+
+The respin revision (``respin``) is a new layout of the top with the metal
+revision's function, ECO 1, 2 and 3. The metal revision's patched RTL is
+synthesized, placed, clocked and routed afresh, with new base layers, inside
+the frozen outline and pins. The slice is the spare slice, unchanged, with
+its views and GDS. The floorplan and power grid scripts are the base
+revision's, so the slices' positions, the channels, the pins and the grid
+are as in every released revision, and the floorplan check holds them.
+Releases 1.0 and 1.1 keep their scripts, and the respin's changes stand in
+stage scripts of their own (``flow/eca_top/respin_*.tcl``).
+
+The respin changes three things, each for a class of hold-repair cells
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Stage
+     - Class
+   * - hold aim of 7 ps, in place of 15 ps
+     - tree, extracted routes
+     - every class
+   * - no hold repair on the global routes, whose estimates misjudge
+       hold and the trunk
+     - global route
+     - every class
+   * - band chains stitched again after the tree, leaf by leaf, and one
+       delay cell at the sink of each stitch that misses the aim
+     - tree
+     - scan stitch
+   * - trunk balanced again on the extracted wires at FF
+     - after the first detailed route
+     - into a slice
+
+Scan order
+~~~~~~~~~~
+
+Placement stitches the chains as in the base, by location, and the tree is
+then built from that placement. After the tree, each chain keeps its flops,
+its first flop and its last flop (the last is never the first stage of a
+synchronizer), and the flops between are ordered leaf by leaf. A leaf is
+the net on a flop's clock pin, so a clock gate's output is a leaf of its
+own. Leaves follow the order in which the placement chain first meets them,
+and the flops of one leaf keep their placement order, so stitches stay
+short. The chain lengths are those of placement, and only the chains 32 to
+34 in the band change. The slices' chains pass through the top as before.
+
+Each stitch is then timed at FF with the tree and placement wires. One that
+misses the 7 ps aim gets one delay cell beside its sink, the smallest R
+cell that covers the shortfall by its FF delay with the early derate at a
+light load: ``BUFx2`` up to 13 ps, ``HB1xp67``, ``HB2xp67``, ``HB3xp67`` or
+``HB4xp67`` up to 15, 21, 29 and 37 ps. The delay cells are barred from
+timing repair, whose buffers crowd the pins, and are placed only here,
+named ``hold_stitch_*`` so that the count of hold-repair cells takes them
+in. The repair then finishes any stitch that still misses. A stitch
+between two leaves is treated like any other, because an order of the
+leaves by clock arrival would send about 480 stitches across the band.
+
+Clock balance between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage balances the trunk as in the base, against each slice's
+inner clock latency from its timing view, on estimated wires, and global
+route does it again on the global routes. On the base layout both left the
+slices' registers 17 ps (SS) and 30 ps (FF) later than the top's registers
+once extracted. After the first detailed route, the respin therefore reads
+the gap at FF on extracted wires and adds pad buffers in front of the early
+side, one for each pad delay of the gap, rounded to the nearest. The router
+then takes the changed trunk nets again, and the repair on extracted wires
+runs after it.
+
+The port budgets count from the mean clock arrival over every register
+clock pin, in which the slices are eight pins among about 4,300, so the
+budgets move with the top's registers. A pad costs about 1.9 times its FF
+delay at SS, so closing a 30 ps gap at FF with two pads turns the SS gap
+from the slices 17 ps late to about 38 ps early. Each class moves by the
+pads' delay, as follows, with its worst slack on the metal revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold at FF
+     - Setup at SS
+     - Metal, hold at FF
+   * - ports into slices (``cr_*``, ``bk_ready``, ``scan_in``)
+     - gains
+     - loses
+     - +35.1 ps with buffers
+   * - slice outputs to ports (``bk_*``)
+     - loses
+     - gains
+     - +74.2 ps
+   * - top registers to slice pins
+     - gains
+     - loses
+     - +30.2 ps
+   * - slice pins to top registers
+     - loses
+     - gains
+     - +72.7 ps (flat)
+   * - ports to and from top registers
+     - unchanged
+     - unchanged
+     - +34.6 ps
+
+The worst setup path, ``bk_ready[7]`` into slice 7, meets with +37.8 ps at
+SS in the metal revision, and 167 ps of its delay at SS are five hold
+buffers. Their need at FF is the gap that the balance removes, so the path
+gains more from the buffers that go than it loses to the pads.
+
+The core reset synchronizer drives the reset stages of all eight slices,
+which stand in the row above each slice's reset pin. The respin places it
+in that row midway between the first and the last stage, because the
+placer put it 30 um off the middle, where the flow's bound on the reset
+bypass (500 ps) missed by 105 ps at global route.
+
+Spares and fill
+~~~~~~~~~~~~~~~
+
+The respin takes spare groups by the spare revision's rule and with its
+stage script, after routing: 18 groups of the same content along the band,
+on no clock tree or chain, never in the channels, over the SRAM keep-outs or
+above the export corridor, with the rows filled again with decap cells. The
+spares are counted apart from the functional cells.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Judged by
+   * - top setup at SS with OCV, func and shift
+     - at least +90 ps
+     - ``[[goal]]`` in the configuration
+   * - hold at FF, top and flat timing
+     - at least +5 ps
+     - ``[[goal]]``, ``make check-flat-timing-respin``
+   * - hold at SS
+     - met
+     - sign-off
+   * - hold-repair cells at the top
+     - at most 2,000
+     - ``make check-hold-repair-respin``
+   * - the metal revision's targets
+     - as released
+     - locked limits and own checks
+
+The size row of the README counts functional cells. The respin's count
+falls with the hold buffers, while ``SLOTS`` stays at 128 and no function is
+removed.
