@@ -159,6 +159,7 @@ $(eval $(call flat_timing_rule,check-flat-timing,flat,,,))
 $(eval $(call flat_timing_rule,check-flat-timing-eco,flat-eco,$(BUILD)/eca_top_eco/final,$(BUILD)/eca_slice_eco/final, of the ECO revision))
 $(eval $(call flat_timing_rule,check-flat-timing-spare,flat-spare,$(BUILD)/eca_top_spare/final,$(BUILD)/eca_slice_spare/final, of the spare revision))
 $(eval $(call flat_timing_rule,check-flat-timing-metal,flat-metal,$(BUILD)/eca_top_metal/final,$(BUILD)/eca_slice_spare/final, of the metal revision))
+$(eval $(call flat_timing_rule,check-flat-timing-respin,flat-respin,$(BUILD)/eca_top_respin/final,$(BUILD)/eca_slice_spare/final, of the respin revision))
 
 # the twenty worst hold ends at the fast corner, of the top alone (with the
 # slice's timing view) and flat, each with its class
@@ -220,6 +221,15 @@ METAL_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks-metal CHECK_STAGE=final \
 	CHECK_REPORT_eca_top=$(BUILD)/signoff/eca_top_metal/report.json CHECK_REVISION=_metal CHECK_SLICE_REVISION=_spare \
 	XSTATE_FILES="$(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(filter rtl/%,$(SIM_RTL_FILES))) $(filter-out rtl/%,$(SIM_RTL_FILES)) $(METAL_SRC)/tb/eca_xcheck_tb.sv"
 
+RESPIN_CHECK_VARS = CHECKS_DIR=$(BUILD)/checks-respin CHECK_STAGE=final \
+	CHECK_DEF_eca_slice=$(BUILD)/eca_slice_spare/final/eca_slice.def CHECK_DEF_eca_top=$(BUILD)/eca_top_respin/final/eca_top.def \
+	CHECK_NETLIST_eca_slice=$(BUILD)/eca_slice_spare/final/eca_slice.v \
+	CHECK_NETLIST_eca_top=$(BUILD)/eca_top_respin/final/eca_top.v \
+	CHECK_SLICE_LEF=$(BUILD)/eca_slice_spare/views/eca_slice.lef \
+	CHECK_REPORT_eca_slice=$(BUILD)/signoff/eca_slice_spare/report.json \
+	CHECK_REPORT_eca_top=$(BUILD)/signoff/eca_top_respin/report.json CHECK_REVISION=_respin CHECK_SLICE_REVISION=_spare \
+	XSTATE_FILES="$(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(filter rtl/%,$(SIM_RTL_FILES))) $(filter-out rtl/%,$(SIM_RTL_FILES)) $(METAL_SRC)/tb/eca_xcheck_tb.sv"
+
 # the spares of a level: tied, open, in the logic area and within reach of every logic cell
 METAL_SPARES_USED = $(BUILD)/eca_top_metal/metal/spares_used.txt
 
@@ -243,7 +253,16 @@ checks-spare: $(ECO_SRC)/applied
 checks-metal: $(METAL_SRC)/applied
 	@$(MAKE) --no-print-directory -k checks $(METAL_CHECK_VARS)
 
-.PHONY: checks-eco checks-spare checks-metal check-spares check-spares-bad check-flat-timing-spare check-flat-timing-metal
+# the respin: the own checks, its spare groups and its count of hold-repair cells
+check-spares-respin:
+	@$(CHECK_PYTHON) scripts/check_spares.py eca_top $(BUILD)/eca_top_respin/final/eca_top.def \
+	  --lef $(BUILD)/eca_slice_spare/views/eca_slice.lef
+
+checks-respin: $(METAL_SRC)/applied
+	@status=0; $(MAKE) --no-print-directory -k checks $(RESPIN_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-spares-respin check-hold-repair-respin || status=1; exit $$status
+
+.PHONY: checks-eco checks-spare checks-metal checks-respin check-spares-respin check-spares check-spares-bad check-flat-timing-spare check-flat-timing-metal
 
 # worst setup and hold of the paths that the ECOs change, in every revision
 eco_paths_run = CORNER=$(2) SDC=constraints/eca_top_func.sdc TOP_NETLIST=$(3)/eca_top.v TOP_SPEF=$(3)/eca_top_$(2).spef \
@@ -257,8 +276,9 @@ report-eco-paths:
 	  $(call eco_paths_run,eco,$$corner,$(BUILD)/eca_top_eco/final,$(BUILD)/eca_slice_eco/final); \
 	  $(call eco_paths_run,spare,$$corner,$(BUILD)/eca_top_spare/final,$(BUILD)/eca_slice_spare/final); \
 	  $(call eco_paths_run,metal,$$corner,$(BUILD)/eca_top_metal/final,$(BUILD)/eca_slice_spare/final); \
+	  $(call eco_paths_run,respin,$$corner,$(BUILD)/eca_top_respin/final,$(BUILD)/eca_slice_spare/final); \
 	done
-	@for revision in base eco spare metal; do echo "== $$revision"; \
+	@for revision in base eco spare metal respin; do echo "== $$revision"; \
 	  cat $(CHECKS_DIR)/eco-paths/$${revision}_slow.log $(CHECKS_DIR)/eco-paths/$${revision}_fast.log | grep -E '^(slow|fast) '; done
 
 .PHONY: report-eco-paths

@@ -45,8 +45,18 @@ set groups [list \
   "credit check in the slices" [list -to [pins_of {g_slice*/u_credit.*/D}]] \
   "register port read" [list -to [pins_of {u_csr_regs.cross_rdata*/D}]] \
   "register port write" [list -to [pins_of {u_csr_regs.*/D}]]]
+lappend groups "bk_ready inputs" [list -from [get_ports {bk_ready[*]}]]
+set stitches [get_pins -quiet -filter "name == SI" -of_objects [get_cells -filter "ref_name =~ SDFH*" *]]
+if {[llength $stitches] == 0} {
+  error "eco_paths: no scan flop in the top"
+}
+lappend groups "scan stitches in the band" [list -to $stitches]
 set reserve_off [get_pins -quiet spare_08_flop_0/QN]
 if {[llength $reserve_off] > 0 && [llength [get_pins -quiet -of_objects [get_nets -of_objects $reserve_off]]] > 1} {
+  lappend groups "reserve off" [list -through $reserve_off]
+}
+set reserve_off [get_pins -quiet {*reserve_off$_SDFFE_PP0P_/QN}]
+if {[llength $reserve_off] > 0} {
   lappend groups "reserve off" [list -through $reserve_off]
 }
 if {[llength [get_pins -quiet {g_slice*/credit_error}]] > 0} {

@@ -1,4 +1,4 @@
-HANDOFF_REVISIONS ?= base eco spare metal
+HANDOFF_REVISIONS ?= base eco spare metal respin
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift
@@ -9,10 +9,10 @@ HANDOFF_CODE := scripts/handoff.mk scripts/handoff_views.tcl scripts/handoff_che
 revision_dir = $(BUILD)/$(1)$(if $(filter base,$(2)),,_$(2))
 
 # a revision's own constraints, where it has them, are in constraints/<revision>;
-# the spare and metal revisions keep the ECO revision's, and the metal top holds
-# the spare slice
-sdc_revision = $(if $(filter spare metal,$(1)),eco,$(1))
-slice_revision = $(if $(filter metal,$(1)),spare,$(1))
+# the spare, metal and respin revisions keep the ECO revision's, and the metal
+# and respin tops hold the spare slice
+sdc_revision = $(if $(filter spare metal respin,$(1)),eco,$(1))
+slice_revision = $(if $(filter metal respin,$(1)),spare,$(1))
 revision_sdc = $(firstword $(wildcard constraints/$(call sdc_revision,$(2))/$(1)_$(3).sdc) constraints/$(1)_$(3).sdc)
 mode_sdcs = $(foreach mode,$(HANDOFF_MODES),$(mode):$(call revision_sdc,$(1),$(2),$(mode)))
 
