@@ -10,3 +10,8 @@ proc tree_skew_options {max_skew} {
 proc case_port_repair_options {} {
   return {-case_ports}
 }
+
+# hold repair also pads ends that already meet its aim, unless told to leave them
+proc hold_aim_options {} {
+  return {-hold_missed_only}
+}
