@@ -3,6 +3,16 @@
 # report (run r10) and the 0.8 ps that flat timing read below sign-off (run r08).
 set hold_margin 7
 
+# setup is repaired to the respin's target of 90 ps with 10 ps for sign-off
+set setup_margin 100
+
+# the router's own options, asked for by purpose, where its include gives none
+if {[info procs hold_aim_options] eq ""} {
+  proc hold_aim_options {} {
+    return {}
+  }
+}
+
 # band chains, each with its clock
 set band_chains {32 33 34}
 
@@ -302,4 +312,36 @@ proc rebalance_routed {slice_pins top_pins location route_options} {
   set violations [detailed_route_num_drvs]
   puts "route: $violations violations left after the balance"
   return $violations
+}
+
+# hold repair on extracted wires, with the aim alone; cells that it adds,
+# moves or resizes lose the wires of their nets for the router
+proc repair_routed_to_aim {route_options} {
+  global setup_margin hold_margin
+  set before [instance_states]
+  global_route -start_incremental
+  bound_reset_bypass
+  if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  }
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_aim_options]
+  detailed_placement
+  set touched 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  puts "route: $touched nets of changed cells routed anew"
+  global_route -end_incremental
+  detailed_route {*}$route_options
+  return [detailed_route_num_drvs]
 }

@@ -141,7 +141,7 @@ if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 stitch_delay_cells $orders
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_aim_options]
 detailed_placement
 check_placement
 global_connect

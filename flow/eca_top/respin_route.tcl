@@ -69,7 +69,7 @@ if {$violations == 0} {
 }
 if {$violations == 0} {
   extracted_slack $stage_dir
-  set violations [repair_routed $route_options]
+  set violations [repair_routed_to_aim $route_options]
   if {$violations > 0} {
     detailed_route {*}$route_options
     set violations [detailed_route_num_drvs]
