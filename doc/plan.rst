@@ -868,18 +868,26 @@ are as in every released revision, and the floorplan check holds them.
 Releases 1.0 and 1.1 keep their scripts, and the respin's changes stand in
 stage scripts of their own (``flow/eca_top/respin_*.tcl``).
 
-The respin changes three things, each for a class of hold-repair cells
-above.
+The respin changes the flow of the top as below. The first four answer
+the classes of hold-repair cells above. The rest were found by the respin's
+own attempts (run r16), where a change that served hold cost setup or
+sign-off read the layout otherwise than the flow.
 
 .. list-table::
    :header-rows: 1
 
    * - Change
      - Stage
-     - Class
+     - Cause
    * - hold aim of 7 ps, in place of 15 ps
-     - tree, extracted routes
+     - tree, extracted routes, FF
      - every class
+   * - the hold repair pads only ends below its aim, where the router's
+       repair by default also pads ends that meet it narrowly
+     - tree, extracted routes, FF
+     - every class: the metal top's stitch ends stood at +33.5 ps (median)
+       after a 15 ps aim, and 658 buffers went on ``bk_data`` outputs that
+       met hold by over 30 ps
    * - no hold repair on the global routes, whose estimates misjudge
        hold and the trunk
      - global route
@@ -891,6 +899,23 @@ above.
    * - trunk balanced again on the extracted wires at FF
      - after the first detailed route
      - into a slice
+   * - setup repaired to 100 ps, the target of 90 ps and 10 ps for
+       sign-off
+     - tree, global route, extracted routes
+     - the grant loop met with 28 ps once the hold buffers were gone
+   * - the core reset synchronizer placed midway between the slices'
+       reset stages
+     - placement
+     - the flow's bound on the reset bypass missed by 105 ps
+   * - extraction by the open engine, with the platform's cut
+       resistances, as sign-off makes it
+     - extracted routes, final
+     - the router's own extraction read the trunk 5 to 7% lighter, and
+       a credit input held at 7 ps read -0.9 ps at sign-off
+   * - a last hold repair with the fast corner alone loaded
+     - after routing
+     - with both corners loaded the port budgets count from another
+       register than sign-off picks at FF
 
 Scan order
 ~~~~~~~~~~

@@ -3,12 +3,12 @@
 RESPIN_TOP := $(BUILD)/eca_top_respin
 RESPIN_NETLIST := $(BUILD)/eca_top_metal/synth/eca_top.v
 RESPIN_VIEWS := $(SPARE_SLICE_VIEWS)/eca_slice.lef $(SPARE_SLICE_VIEWS)/eca_slice_slow.lib $(SPARE_SLICE_VIEWS)/eca_slice_fast.lib
-RESPIN_FLOW := $(TOP_FLOW) flow/eca_top/respin.tcl
+RESPIN_FLOW := $(TOP_FLOW) flow/eca_top/respin.tcl flow/eca_top/extract.tcl
 RESPIN_ENV = SDC=$(SDC_eca_top) SLICE_LEF=$(SPARE_SLICE_VIEWS)/eca_slice.lef SLICE_LIB=$(SPARE_SLICE_VIEWS)/eca_slice_slow.lib
-RESPIN_TREE_ENV = SDC=$(SDC_eca_top) SLICE_LIB_SLOW=$(SPARE_SLICE_VIEWS)/eca_slice_slow.lib \
+RESPIN_TREE_ENV = SDC=$(SDC_eca_top) SLICE_LEF=$(SPARE_SLICE_VIEWS)/eca_slice.lef SLICE_LIB_SLOW=$(SPARE_SLICE_VIEWS)/eca_slice_slow.lib \
   SLICE_LIB_FAST=$(SPARE_SLICE_VIEWS)/eca_slice_fast.lib
 
-.PHONY: respin-layout floorplan-eca_top_respin place-eca_top_respin cts-eca_top_respin route-eca_top_respin \
+.PHONY: respin-layout floorplan-eca_top_respin place-eca_top_respin cts-eca_top_respin route-eca_top_respin hold-eca_top_respin \
   final-eca_top_respin
 
 # one stage of the respin: its name, the script, the stage it starts from and its environment
@@ -56,18 +56,28 @@ $(RESPIN_TOP)/route/eca_top.odb: $(RESPIN_TOP)/route/key
 
 $(RESPIN_TOP)/route/eca_top.def: $(RESPIN_TOP)/route/eca_top.odb ;
 
+# hold at FF once more, with that corner alone loaded
+$(RESPIN_TOP)/hold/key: $(RESPIN_TOP)/route/eca_top.odb FORCE
+	$(call write_key,$(RESPIN_TOP)/route/key $(RESPIN_FLOW) flow/eca_top/eco.tcl flow/eca_top/respin_hold.tcl)
+
+$(RESPIN_TOP)/hold/eca_top.odb: $(RESPIN_TOP)/hold/key
+	$(call respin_stage,hold,respin_hold,route,SDC=$(SDC_eca_top) SLICE_LEF=$(SPARE_SLICE_VIEWS)/eca_slice.lef \
+	  SLICE_LIB=$(SPARE_SLICE_VIEWS)/eca_slice_fast.lib)
+
+$(RESPIN_TOP)/hold/eca_top.def: $(RESPIN_TOP)/hold/eca_top.odb ;
+
 # spare groups by the spare revision's rule, on the routed and filled top
-$(RESPIN_TOP)/spare/key: $(RESPIN_TOP)/route/eca_top.odb FORCE
-	$(call write_key,$(RESPIN_TOP)/route/key $(TOP_FLOW) $(SPARE_LIB) flow/eca_top/spare.tcl)
+$(RESPIN_TOP)/spare/key: $(RESPIN_TOP)/hold/eca_top.odb FORCE
+	$(call write_key,$(RESPIN_TOP)/hold/key $(TOP_FLOW) $(SPARE_LIB) flow/eca_top/spare.tcl)
 
 $(RESPIN_TOP)/spare/eca_top.odb: $(RESPIN_TOP)/spare/key
-	$(call respin_stage,spare,spare,,START_DEF=$(RESPIN_TOP)/route/eca_top.def $(RESPIN_ENV) $(RESPIN_TREE_ENV))
+	$(call respin_stage,spare,spare,,START_DEF=$(RESPIN_TOP)/hold/eca_top.def $(RESPIN_ENV) $(RESPIN_TREE_ENV))
 
 $(RESPIN_TOP)/final/key: $(RESPIN_TOP)/spare/eca_top.odb FORCE
-	$(call write_key,$(RESPIN_TOP)/spare/key $(TOP_FLOW) flow/eca_top/final.tcl)
+	$(call write_key,$(RESPIN_TOP)/spare/key $(RESPIN_FLOW) flow/eca_top/respin_final.tcl)
 
 $(RESPIN_TOP)/final/eca_top.odb: $(RESPIN_TOP)/final/key
-	$(call respin_stage,final,final,spare,$(RESPIN_TREE_ENV))
+	$(call respin_stage,final,respin_final,spare,$(RESPIN_TREE_ENV))
 
 $(RESPIN_TOP)/final/eca_top.def $(RESPIN_TOP)/final/eca_top.v: $(RESPIN_TOP)/final/eca_top.odb ;
 
@@ -82,6 +92,7 @@ floorplan-eca_top_respin: $(RESPIN_TOP)/floorplan/eca_top.odb
 place-eca_top_respin: $(RESPIN_TOP)/place/eca_top.odb
 cts-eca_top_respin: $(RESPIN_TOP)/cts/eca_top.odb
 route-eca_top_respin: $(RESPIN_TOP)/route/eca_top.odb
+hold-eca_top_respin: $(RESPIN_TOP)/hold/eca_top.odb
 final-eca_top_respin: $(RESPIN_TOP)/final/eca_top.odb $(RESPIN_TOP)/final/eca_top.gds
 
 respin-layout: final-eca_top_respin

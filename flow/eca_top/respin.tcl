@@ -345,3 +345,48 @@ proc repair_routed_to_aim {route_options} {
   detailed_route {*}$route_options
   return [detailed_route_num_drvs]
 }
+
+# Extraction as sign-off makes it. The router's own engine read the trunk's
+# long wires with 5 to 7% less capacitance than sign-off's, so the slices'
+# clock came 9 ps early at FF and the hold of the credit inputs with it
+# (run r16). The technology LEF also gives the cut layers no resistance,
+# where sign-off takes the platform's values, in kilohms a cut.
+proc set_cut_resistance {} {
+  global platform
+  set handle [open $platform/setRC.tcl]
+  set text [read $handle]
+  close $handle
+  set count 0
+  foreach {line layer value} [regexp -all -inline -line {^\s*set_layer_rc -via (\S+) -resistance (\S+)} $text] {
+    set cut [[ord::get_db_tech] findLayer $layer]
+    if {$cut eq "NULL"} {
+      fail "no cut layer $layer"
+    }
+    $cut setResistance [expr {$value * 1000.0}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "no via resistance in $platform/setRC.tcl"
+  }
+  puts "extraction: resistance set on $count cut layers"
+}
+
+# the layout as a DEF, extracted in a session of the open engine, and read
+# back for the given corners
+proc extract_as_signoff {stage_dir corners} {
+  global flow_dir
+  write_def $stage_dir/extract.def
+  set ::env(DEF) $stage_dir/extract.def
+  set ::env(SPEF) $stage_dir/extracted.spef
+  if {[catch {exec openroad -exit -no_splash -threads 8 $flow_dir/eca_top/extract.tcl > $stage_dir/extract.log 2>@1} message]} {
+    fail "extraction failed: $message, see $stage_dir/extract.log"
+  }
+  file delete $stage_dir/extract.def
+  if {[llength $corners] == 0} {
+    read_spef $stage_dir/extracted.spef
+  } else {
+    foreach corner $corners {
+      read_spef -corner $corner $stage_dir/extracted.spef
+    }
+  }
+}

@@ -64,11 +64,13 @@ if {$violations > 0} {
 # repair on extracted wires, whose routing call also puts back the patches
 # that extraction dropped
 if {$violations == 0} {
-  extracted_slack $stage_dir
+  extract_as_signoff $stage_dir {slow fast}
+  report_corner_slacks {slow fast}
   set violations [rebalance_routed $slice_pins $top_pins $pad_location $route_options]
 }
 if {$violations == 0} {
-  extracted_slack $stage_dir
+  extract_as_signoff $stage_dir {slow fast}
+  report_corner_slacks {slow fast}
   set violations [repair_routed_to_aim $route_options]
   if {$violations > 0} {
     detailed_route {*}$route_options
