@@ -64,14 +64,23 @@ $(RESPIN_TOP)/hold/eca_top.odb: $(RESPIN_TOP)/hold/key
 	$(call respin_stage,hold,respin_hold,route,SDC=$(SDC_eca_top) SLICE_LEF=$(SPARE_SLICE_VIEWS)/eca_slice.lef \
 	  SLICE_LIB=$(SPARE_SLICE_VIEWS)/eca_slice_fast.lib)
 
-$(RESPIN_TOP)/hold/eca_top.def: $(RESPIN_TOP)/hold/eca_top.odb ;
+# and in the shift mode, whose scan inputs reach the scan muxes of the
+# asynchronous flops only with the scan enable high
+$(RESPIN_TOP)/shift_hold/key: $(RESPIN_TOP)/hold/eca_top.odb FORCE
+	$(call write_key,$(RESPIN_TOP)/hold/key constraints/eca_top_shift.sdc)
+
+$(RESPIN_TOP)/shift_hold/eca_top.odb: $(RESPIN_TOP)/shift_hold/key
+	$(call respin_stage,shift_hold,respin_hold,hold,SDC=constraints/eca_top_shift.sdc SLICE_LEF=$(SPARE_SLICE_VIEWS)/eca_slice.lef \
+	  SLICE_LIB=$(SPARE_SLICE_VIEWS)/eca_slice_fast.lib)
+
+$(RESPIN_TOP)/shift_hold/eca_top.def: $(RESPIN_TOP)/shift_hold/eca_top.odb ;
 
 # spare groups by the spare revision's rule, on the routed and filled top
-$(RESPIN_TOP)/spare/key: $(RESPIN_TOP)/hold/eca_top.odb FORCE
-	$(call write_key,$(RESPIN_TOP)/hold/key $(TOP_FLOW) $(SPARE_LIB) flow/eca_top/spare.tcl)
+$(RESPIN_TOP)/spare/key: $(RESPIN_TOP)/shift_hold/eca_top.odb FORCE
+	$(call write_key,$(RESPIN_TOP)/shift_hold/key $(TOP_FLOW) $(SPARE_LIB) flow/eca_top/spare.tcl)
 
 $(RESPIN_TOP)/spare/eca_top.odb: $(RESPIN_TOP)/spare/key
-	$(call respin_stage,spare,spare,,START_DEF=$(RESPIN_TOP)/hold/eca_top.def $(RESPIN_ENV) $(RESPIN_TREE_ENV))
+	$(call respin_stage,spare,spare,,START_DEF=$(RESPIN_TOP)/shift_hold/eca_top.def $(RESPIN_ENV) $(RESPIN_TREE_ENV))
 
 $(RESPIN_TOP)/final/key: $(RESPIN_TOP)/spare/eca_top.odb FORCE
 	$(call write_key,$(RESPIN_TOP)/spare/key $(RESPIN_FLOW) flow/eca_top/respin_final.tcl)
@@ -92,7 +101,7 @@ floorplan-eca_top_respin: $(RESPIN_TOP)/floorplan/eca_top.odb
 place-eca_top_respin: $(RESPIN_TOP)/place/eca_top.odb
 cts-eca_top_respin: $(RESPIN_TOP)/cts/eca_top.odb
 route-eca_top_respin: $(RESPIN_TOP)/route/eca_top.odb
-hold-eca_top_respin: $(RESPIN_TOP)/hold/eca_top.odb
+hold-eca_top_respin: $(RESPIN_TOP)/shift_hold/eca_top.odb
 final-eca_top_respin: $(RESPIN_TOP)/final/eca_top.odb $(RESPIN_TOP)/final/eca_top.gds
 
 respin-layout: final-eca_top_respin

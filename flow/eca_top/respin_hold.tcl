@@ -5,7 +5,7 @@ source $flow_dir/eca_top/eco.tcl
 source $flow_dir/eca_top/respin.tcl
 
 # Hold is repaired once more with the fast corner alone loaded, as sign-off
-# times it. The port budgets count from the register nearest the mean clock
+# times it, in one session for each mode. The port budgets count from the register nearest the mean clock
 # arrival, which sign-off picks at each corner apart: with both corners
 # loaded the flow picked another one, and a credit input that the flow held
 # at 7 ps read -0.9 ps at sign-off (run r16).
