@@ -286,8 +286,8 @@ report-eco-paths:
 # the top's hold-repair cells by class, at FF with the spare slice's view
 HOLD_REPAIR_DIR := $(CHECKS_DIR)/hold-repair
 hold_repair_run = REPORT=$(HOLD_REPAIR_DIR)/$(2).txt HOLD_CELLS='hold*' SLICE_LIB=$(BUILD)/eca_slice_spare/views/eca_slice_fast.lib \
-	TOP_NETLIST=$(BUILD)/$(1)/final/eca_top.v TOP_SPEF=$(BUILD)/$(1)/final/eca_top_fast.spef SDC=constraints/eca_top_func.sdc $(3) \
-	$(PNR_RUN) scripts/hold_repair_classes.tcl
+	TOP_NETLIST=$(BUILD)/$(1)/final/eca_top.v TOP_SPEF=$(BUILD)/$(1)/final/eca_top_fast.spef SDC=constraints/eca_top_func.sdc \
+	SHIFT_SDC=constraints/eca_top_shift.sdc $(3) $(PNR_RUN) scripts/hold_repair_classes.tcl
 
 report-hold-repair:
 	@mkdir -p $(HOLD_REPAIR_DIR)

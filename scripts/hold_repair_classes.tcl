@@ -103,20 +103,22 @@ proc path_class {start end} {
   return other
 }
 
-# each repair cell belongs to the worst hold end that it drives
+# each repair cell belongs to the worst hold end that it drives, in the
+# functional mode, or in the shift mode where only that mode times it
 set classes {reset "scan stitch" "into a slice" "register port input" other}
 set rows {}
 set seen_ends [dict create]
-foreach cell $repair_cells {
+
+proc classify {cell mode} {
+  global repair_names rows seen_ends
   set name [get_full_name $cell]
   set outputs [get_pins -of_objects $cell -filter "direction == output"]
-  set ends [get_fanout -from $outputs -endpoints_only -flat]
-  if {[llength $ends] == 0} {
-    error "hold_repair_classes: $name drives no timed end"
+  if {[llength [get_fanout -from $outputs -endpoints_only -flat]] == 0} {
+    return 0
   }
   set path [find_timing_paths -path_delay min -through $outputs -group_path_count 1 -sort_by_slack]
   if {[llength $path] != 1} {
-    error "hold_repair_classes: no hold path through $name"
+    return 0
   }
   set slack [get_property $path slack]
   if {![string is double -strict $slack]} {
@@ -141,14 +143,35 @@ foreach cell $repair_cells {
   set added [expr {$last - $first}]
   set class [path_class $start $end]
   set end_name [get_full_name $end]
-  lappend rows [list $name $class [get_full_name $start] $end_name $slack [expr {$slack - $added}] \
+  lappend rows [list $name $class $mode [get_full_name $start] $end_name $slack [expr {$slack - $added}] \
     [clock_arrival $start] [clock_arrival $end]]
   dict set seen_ends $end_name $class
+  return 1
+}
+
+set untimed {}
+foreach cell $repair_cells {
+  if {![classify $cell func]} {
+    lappend untimed $cell
+  }
+}
+if {[llength $untimed] > 0 && [info exists ::env(SHIFT_SDC)]} {
+  read_sdc [need SHIFT_SDC]
+  set left {}
+  foreach cell $untimed {
+    if {![classify $cell shift]} {
+      lappend left $cell
+    }
+  }
+  set untimed $left
+}
+if {[llength $untimed] > 0} {
+  error "hold_repair_classes: no hold path through [llength $untimed] cells, first [get_full_name [lindex $untimed 0]]"
 }
 
 # per cell, then per class
 set handle [open $report.cells.csv w]
-puts $handle "cell,class,start,end,hold_slack_ps,slack_before_repair_ps,start_clock_ps,end_clock_ps"
+puts $handle "cell,class,mode,start,end,hold_slack_ps,slack_before_repair_ps,start_clock_ps,end_clock_ps"
 foreach row $rows {
   puts $handle [join $row ,]
 }
@@ -177,7 +200,7 @@ foreach class $classes {
   set start_clock {}
   set end_clock {}
   foreach row $rows {
-    lassign $row name row_class start end slack earlier start_arrival end_arrival
+    lassign $row name row_class mode start end slack earlier start_arrival end_arrival
     if {$row_class ne $class} {
       continue
     }
