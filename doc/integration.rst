@@ -103,22 +103,30 @@ mixes the clocks, and no spare flop is on a chain.
    * - Chains
      - ECO and spare revisions
      - Metal revision
+     - Respin revision
    * - 0 to 31 (slice *i* on 4i to 4i+3)
      - 1,642, 1,643, 1,643 and 1,644 flops in every slice
+     - the same
      - the same
    * - 32
      - 2,109 flops, inverting
      - 2,110 flops, straight (``RESERVE_OFF`` after ``hold``)
+     - 2,106 flops, straight
    * - 33
      - 2,102 flops, straight
      - the same
+     - 2,106 flops, straight
    * - 34
      - 63 flops, inverting (58 in the base revision)
      - the same
- The output of a flop is inverted, so a chain
-inverts its data when it holds an odd number of flops; ``make check-scan``
-flushes and shifts every chain of the final netlist and states each chain's
-length and polarity.
+     - the same
+
+The output of a flop is inverted, so a chain inverts its data when it holds
+an odd number of flops. ``make check-scan`` flushes and shifts every chain
+of the final netlist and states each chain's length and polarity. The
+respin stitches chains 32 to 34 again after its clock tree, leaf by leaf, so
+their order differs from every other revision's, and test patterns must be
+made from the respin's own netlist.
 
 Power
 -----

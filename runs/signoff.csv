@@ -126,6 +126,32 @@ eca_top_metal,setup_slack_ns,0.040941
 eca_top_metal,synth_cells,10607
 eca_top_metal,timed_endpoints,27258
 eca_top_metal,wire_length_um,391052
+eca_top_respin,bench_credit_latency_cycles,4
+eca_top_respin,bench_cycles,5012
+eca_top_respin,bench_drain_rate_pct,100
+eca_top_respin,bench_export_rate_pct,100
+eca_top_respin,bench_grant_rate_pct,100
+eca_top_respin,bench_reserve_off_credit_latency_cycles,4
+eca_top_respin,bench_reserve_off_drain_rate_pct,100
+eca_top_respin,bench_reserve_off_export_rate_pct,100
+eca_top_respin,bench_reserve_off_grant_rate_pct,100
+eca_top_respin,bench_reserve_off_workload_end_ns,5724
+eca_top_respin,bench_reserve_off_workload_start_ns,3705
+eca_top_respin,bench_workload_end_ns,2574
+eca_top_respin,bench_workload_start_ns,559
+eca_top_respin,cell_area_um2,2886.65
+eca_top_respin,core_area_um2,121634
+eca_top_respin,die_area_um2,122886
+eca_top_respin,excepted_endpoints,966
+eca_top_respin,exceptions,12
+eca_top_respin,hold_slack_ns,0.006064
+eca_top_respin,max_delays_ns,6.25
+eca_top_respin,period_ns,1.25
+eca_top_respin,power_mw,220.652
+eca_top_respin,setup_slack_ns,0.113135
+eca_top_respin,synth_cells,10607
+eca_top_respin,timed_endpoints,27258
+eca_top_respin,wire_length_um,397586
 eca_top_spare,bench_credit_latency_cycles,4
 eca_top_spare,bench_cycles,2492
 eca_top_spare,bench_drain_rate_pct,100
