@@ -83,8 +83,9 @@ $(HANDOFF_SLICES): $(HANDOFF_WORK)/%/eca_slice.done: $(HANDOFF_WORK)/%/eca_slice
 	  --views $(slice_views),$(@D)/eca_slice/views.txt)
 	@touch $@
 
-# the top's typical SPEF is extracted here, and each of its models reads the
-# slice's model of the same corner
+# the top's typical SPEF is extracted here, except the respin's, whose final
+# stage extracts as sign-off does, with one set of rules for every corner; each
+# of the top's models reads the slice's model of the same corner
 $(HANDOFF_TOPS): $(HANDOFF_WORK)/%/eca_top.done: $(HANDOFF_WORK)/%/eca_top.key
 	@echo "handoff $* eca_top"
 	@rm -rf $@ $(HANDOFF)/$*/MANIFEST.txt $(HANDOFF)/$*/eca_top $(@D)/eca_top && mkdir -p $(HANDOFF)/$*/eca_top $(@D)/eca_top
@@ -93,9 +94,10 @@ $(HANDOFF_TOPS): $(HANDOFF_WORK)/%/eca_top.done: $(HANDOFF_WORK)/%/eca_top.key
 	@$(PYTHON) scripts/pin_order.py write $(top_final)/eca_top.def --out $(HANDOFF)/$*/eca_top/eca_top_pins.csv
 	@$(call handoff_report,$(PYTHON) scripts/pin_order.py check $(HANDOFF)/$*/eca_top/eca_top_pins.csv,$(@D)/eca_top/pin_order.txt)
 	@cp $(addprefix $(top_final)/eca_top,.v .gds _slow.spef _fast.spef) $(HANDOFF)/$*/eca_top/
-	@$(call handoff_session,eca_top,$(@D)/eca_top/spef-typical,spef,CORNER=typical \
+	@$(if $(filter respin,$*),cp $(top_final)/extracted.spef $(HANDOFF)/$*/eca_top/eca_top_typical.spef,\
+	  $(call handoff_session,eca_top,$(@D)/eca_top/spef-typical,spef,CORNER=typical \
 	  SLICE_LIB=$(slice_views)/eca_slice_typical.lib PREVIOUS_DB=$(top_final)/eca_top.odb \
-	  OUT=$(HANDOFF)/$*/eca_top/eca_top_typical.spef)
+	  OUT=$(HANDOFF)/$*/eca_top/eca_top_typical.spef))
 	@$(call handoff_session,eca_top,$(@D)/eca_top/lef,lef,PREVIOUS_DB=$(top_final)/eca_top.odb \
 	  OUT=$(HANDOFF)/$*/eca_top/eca_top.lef)
 	@for corner in $(VIEW_CORNERS); do \
