@@ -37,9 +37,10 @@ Attempts
        repair in the functional mode with the fast corner alone
      - 271 hold-repair cells; sign-off setup +113.1 ps, hold +6.1 ps (func)
        and +2.5 ps (shift) at FF: goal missed in shift
-   * - 5
+   * - 5 (commit 6cb151f)
      - the last hold repair also in the shift mode
-     - see below
+     - 272 hold-repair cells; ``SIGNOFF PASS``, 30 checks: setup
+       +113.1 ps, hold +6.1 ps at FF in both modes
 
 Attempt 1
 ~~~~~~~~~
@@ -116,3 +117,173 @@ of the register reset synchronizer, whose scan multiplexer takes the scan
 input only with ``scan_en`` high, so the functional repair never sees that
 path. The last hold repair now runs in both modes, each in a session of its
 own.
+
+Attempt 5
+~~~~~~~~~
+
+The shift-mode repair added one buffer, and the stage's own timing, with
+the fast corner alone and the open engine's extraction, read +7.17 ps in
+both modes after it. ``signoff run signoff/eca_top_respin.toml --record``
+passed at commit 6cb151f (the layout is that of commit ca4a398, whose
+changes after it are to checks and the hand-off):
+
+.. code-block:: none
+
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  frozen       3 of 3 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        10 of 10 items passed
+   SIGNOFF PASS eca_top_respin: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Results
+-------
+
+Metal revision (run r13) against the respin (attempt 5). Sign-off figures
+are the top's own runs, with the slices as their timing views. The top's
+own power is the sign-off's total less the eight slices' 215.54 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Metal
+     - Respin
+   * - functional cells of the top (spares apart)
+     - 21,613
+     - 17,410
+   * - cell area of the top, spares included
+     - 3,257.0 um\ :sup:`2`
+     - 2,886.7 um\ :sup:`2`
+   * - the top's own power at the workload
+     - 5.41 mW
+     - 5.11 mW
+   * - hold-repair cells
+     - 4,623
+     - 272
+   * - setup at SS, func and shift
+     - +40.9 ps, +247.7 ps
+     - +113.1 ps, +278.5 ps
+   * - hold at FF, func and shift
+     - +15.3 ps, +15.3 ps
+     - +6.1 ps, +6.1 ps
+   * - hold at SS
+     - +43.3 ps
+     - +16.6 ps
+   * - clock latency, skew at the registers, skew at the port registers
+     - 467.5, 26.5, 13.3 ps
+     - 524.1, 25.6, 10.9 ps
+   * - static IR drop of the top, added up with the slice's
+     - 1.34%, 1.56%
+     - 1.34%, 1.56%
+   * - SLVT share of the top
+     - 3.08%
+     - 2.82%
+
+Hold-repair cells by class, ``make report-hold-repair``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Metal cells (ends)
+     - Respin cells (ends)
+     - Respin slack before repair, median
+   * - scan stitch
+     - 3,464 (2,386)
+     - 45 (36), 23 of them the stitch stage's delay cells
+     - +1.9 ps
+   * - into a slice
+     - 459 (134)
+     - 65 (65)
+     - +2.2 ps
+   * - register port input
+     - 50 (25)
+     - 25 (25)
+     - -8.2 ps
+   * - reset
+     - 16 (10)
+     - 1 (1), the shift mode's scan input
+     - +2.1 ps
+   * - other
+     - 634 (364)
+     - 136 (54), 112 of them on ``res_data`` into the queue entries
+     - -28.5 ps
+
+The paths that the release names, flat across both levels
+(``make report-eco-paths``, func mode; flat timing reports the ports
+against the mean arrival over both levels' registers, so the ``bk_ready``
+figures there are shown, not judged, and the sign-off lines above judge
+them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS, metal
+     - Setup at SS, respin
+     - Hold at FF, metal
+     - Hold at FF, respin
+   * - grant loop
+     - +240.9 ps
+     - +124.6 ps
+     - +54.2 ps
+     - +67.5 ps
+   * - head register
+     - +245.0 ps
+     - +411.3 ps
+     - +26.3 ps
+     - +8.1 ps
+   * - register port read
+     - +110.5 ps
+     - +210.9 ps
+     - +34.1 ps
+     - +28.7 ps
+   * - register port write
+     - +110.5 ps
+     - +210.9 ps
+     - +27.2 ps
+     - +27.4 ps
+   * - ``bk_ready`` inputs
+     - -0.6 ps (shown)
+     - +131.7 ps (shown)
+     - +68.3 ps
+     - +24.6 ps
+   * - scan stitches in the band
+     - +335.6 ps
+     - +461.8 ps
+     - +17.7 ps
+     - +7.3 ps
+
+The grant loop lost 116 ps of its margin in the new placement. Its head
+register's clock comes through a clock gate, 82 ps after the free counts'
+at SS, and the loop still meets with +124.6 ps. The trunk carries nine pads
+in front of the top's tree, whose delay grows with the corner faster than
+the slices' trunk and views do: balanced at FF (+6.7 ps, the slices late),
+the slices' registers are 44.6 ps early at SS. The slice outputs' hold at
+SS (+65.6 ps at the worst ``bk_data`` port) and the ``bk_ready`` setup
+carry that.
+
+Flat timing of the respin (``make check-flat-timing-respin``) passed in
+both modes at both corners: setup +124.6 ps at SS, hold +7.3 ps at FF
+between registers, +12.8 ps inside the slices. ``make checks-respin``
+passed: SLVT 2.82%, channels 11.664 um, IR-drop sum 1.561%, 209,498
+functional cells (8 x 24,011 + 17,410) with 2,166 spares apart, no unknown
+control output after reset, chains 32 to 34 of 2,106, 2,106 and 63 flops
+shifted without error, 18 spare groups of 342 cells with every logic cell
+within 27.6 um of a spare, and 272 hold-repair cells. The equivalence
+checker proved the respin's final netlist equal to the RTL patched by ECO
+1, 2 and 3 (``make equiv-eca_top_metal
+ECO_NETLIST=build/eca_top_respin/final/eca_top.v``, exit 0).
+``make handoff-respin`` built the respin's 23 views.
+
+What was not checked
+--------------------
+
+- The respin's hold at FF, +6.1 ps, rests on the open engine's extraction,
+  which equals sign-off's. Between the respin's own repair (+7.17 ps) and
+  sign-off the port budgets' reference register can still differ.
+- The top's typical SPEF of the respin is the same file as its slow and
+  fast ones, since the kit has one set of extraction rules.

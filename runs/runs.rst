@@ -222,6 +222,56 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 4,309.3, 3,257.0, 3,257.0
      - 24,239, 21,955, 21,955
+   * - `r16 <r16_respin.rst>`_ (1)
+     - ``eca_top`` respin
+     - global route, stopped
+     - -0.105
+     - -0.162
+     - -0.005 (FF, estimate)
+     - not read
+     - not run
+     - not read
+     - not read
+   * - `r16 <r16_respin.rst>`_ (2)
+     - ``eca_top`` respin
+     - final (flow only)
+     - +0.028 (flow)
+     - 0
+     - +0.0071 (FF, flow)
+     - 0
+     - 0 router
+     - 2,944.4
+     - 18,389
+   * - `r16 <r16_respin.rst>`_ (3)
+     - ``eca_top`` respin
+     - route, sign-off failed (slack, goals)
+     - +0.118
+     - 0
+     - -0.0009 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,882.5
+     - 17,695
+   * - `r16 <r16_respin.rst>`_ (4)
+     - ``eca_top`` respin
+     - route, sign-off failed (goals)
+     - +0.113
+     - 0
+     - +0.0025 (FF, shift)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,886.6
+     - 17,751
+   * - `r16 <r16_respin.rst>`_ (5)
+     - ``eca_top`` respin
+     - route, sign-off
+     - +0.113
+     - 0
+     - +0.0061 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,886.7
+     - 17,752 (342 spare)
 
 Cell count
 ----------
@@ -287,3 +337,9 @@ the routed databases of runs r02 and r03, and of runs r05 and r08.
      -
      -
      - 213,701, and 2,166 spare (8 x 228 + 342)
+   * - routed, respin revision (r16), spare cells apart
+     -
+     - 24,011 and 17,410
+     -
+     -
+     - 209,498, and 2,166 spare (8 x 228 + 342)
