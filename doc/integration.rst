@@ -143,7 +143,8 @@ static IR-drop budget is 3% per rail, 0.5% inside a slice and 2.5% from the
 bumps to the slice pins and the top's cells.
 
 Sign-off counts each SRAM at 6.1 mW and the block at 220.9 mW at the
-workload (base revision, run r10). With that pattern the static drop is
+workload (base revision, run r10), and the respin at 220.65 mW with the
+same drop (run r16). With that pattern the static drop is
 0.22% in a slice and 1.34% from the bumps to the slices and the top's cells,
 1.56% added up. The ECO revision adds 11 cells to each slice and 117 to the
 top and draws the same power within 0.1%. The spare and metal revisions draw
@@ -154,14 +155,15 @@ Views
 
 The hand-off views of both levels are built by ``make handoff`` into
 ``build/handoff/<revision>/<level>/``, one folder for each revision in
-``HANDOFF_REVISIONS`` (``base``, ``eco``, ``spare`` and ``metal``).
-``make handoff-base`` builds the base revision alone. The base revision is
-read from ``build/eca_slice`` and ``build/eca_top``, and every other one
-from ``build/<level>_<revision>``, except that the metal revision's slice
-is the spare slice. The spare set is the tape-out set, and the metal set is
-the tape-out set with the metal fix. The ECO, spare and metal revisions use
-the ECO revision's constraints in ``constraints/eco``, and the base ones
-where that folder has none. The rule reads each final layout as
+``HANDOFF_REVISIONS`` (``base``, ``eco``, ``spare``, ``metal`` and
+``respin``). ``make handoff-base`` builds the base revision alone. The base
+revision is read from ``build/eca_slice`` and ``build/eca_top``, and every
+other one from ``build/<level>_<revision>``, except that the metal and
+respin revisions' slice is the spare slice. The spare set is the tape-out
+set of release 1.1, the metal set is that set with the metal fix, and the
+respin set is the tape-out set of release 1.2. The ECO, spare, metal and
+respin revisions use the ECO revision's constraints in ``constraints/eco``,
+and the base ones where that folder has none. The rule reads each final layout as
 it stands and never starts the flow, so the layouts must be built first. It
 stops when an input is missing, when a session of the router fails or when
 one of the checks below fails. ``MANIFEST.txt`` in each revision's folder
@@ -353,3 +355,35 @@ order check rejects the top's DEF with ``bk_valid[3]`` and ``bk_valid[4]``
 swapped (3 faults), the GDS check rejects a copy of the top's GDS with the
 ``eca_slice`` cell emptied, and the comparison rejects an abstract with
 ``bk_valid[0]`` moved 100 um east.
+
+Respin revision
+---------------
+
+The respin is a new layout of the top with the metal revision's function,
+ECO 1, 2 and 3, and the spare slice. For chip integration its edge is the
+metal revision's: the outline, the 2,876 pins with their layers and shapes,
+the pin order and the supply straps are the same, and the sign-off
+configuration holds them against the metal top (``[frozen]``). The register
+map, the ``ID`` version (0x03) and every behaviour at the ports are the
+metal revision's.
+
+What changes is inside the outline. The top's netlist, timing models,
+SPEF and GDS are new, and so are the top's scan chains 32 and 33 (2,106
+flops each, straight) and their order, so test patterns come from the
+respin's netlist. The top's clock tree is deeper: the insertion delay to
+the top's registers is 524 ps at SS against 467 ps, with 25.6 ps of skew,
+and the port budgets count, as before, from the register nearest the mean
+arrival. The top has 17,410 functional cells and 342 spare cells in 18
+groups along the band, by the spare revision's rule, every logic cell of
+the band within 27.6 um of a spare. The respin's three SPEF corners are
+one extraction by the open engine, as sign-off makes it, since the kit has
+one set of rules.
+
+The respin's views, built by ``make handoff-respin`` from the final layout
+of run r16, passed the checks above: 2,876 pins in the crossbar's order in
+the netlist, abstract and timing models, the GDS holding the spare slice
+with the shapes of its own GDS, and the functional constraints read back
+with the source's worst slacks (111.2 ps of setup at SS and 6.1 ps of hold
+at FF). The top's slow model gives a minimum ``core_clk``
+period of 1,125.4 ps.
+
