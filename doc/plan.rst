@@ -452,6 +452,16 @@ aim of 5 + 0.8 + 0.8 = 6.6 ps, which is rounded up to 7 ps for the respin.
 The 8 ps hold uncertainty stays in the constraints as it is. Releases 1.0
 and 1.1 keep their 15 ps.
 
+The respin measured two more differences, which its flow now removes
+rather than pays for in the aim (run r16). The router's own extraction read
+the clock trunk's wires 5 to 7% lighter than sign-off's, which put the
+slices' clock 9 ps early at FF, so the respin extracts its routed layout
+with the open engine and the platform's cut resistances, as sign-off does.
+With both corners loaded, the port budgets count from another register
+than the one sign-off picks at FF, so the last hold repair runs with the
+fast corner alone, in each mode. Sign-off then read +6.1 ps where that
+repair left +7.2 ps.
+
 Grant loop
 ~~~~~~~~~~
 
