@@ -206,7 +206,7 @@ signoff: final-eca_slice views-eca_slice final-eca_top eco-src eco-layout synth-
 	$(MAKE) --no-print-directory -k checks-spare || status=1; \
 	$(MAKE) --no-print-directory -k checks-metal || status=1; \
 	$(MAKE) --no-print-directory -k checks-respin || status=1; \
-	$(MAKE) --no-print-directory check-spares-bad check-hold-repair-bad || status=1; \
+	$(MAKE) --no-print-directory check-spares-bad check-hold-repair-bad check-floor-respin-bad || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing check-flat-timing-eco check-flat-timing-spare check-flat-timing-metal \
 	  check-flat-timing-respin check-flat-timing-bad clock-levels-eca_top || status=1; \
 	exit $$status

@@ -258,11 +258,25 @@ check-spares-respin:
 	@$(CHECK_PYTHON) scripts/check_spares.py eca_top $(BUILD)/eca_top_respin/final/eca_top.def \
 	  --lef $(BUILD)/eca_slice_spare/views/eca_slice.lef
 
+# the respin's slices and supply grid stand as in the released layouts, and
+# its placement keeps the floorplan and scan targets
+check-floor-respin:
+	@$(CHECK_PYTHON) scripts/check_same_floor.py $(BUILD)/eca_top_metal/final/eca_top.def $(BUILD)/eca_top_respin/final/eca_top.def
+	@$(PYTHON) scripts/check_floorplan.py eca_top --lef $(BUILD)/eca_slice_spare/views/eca_slice.lef \
+	  --floorplan $(BUILD)/eca_top_respin/floorplan/eca_top.def --placed $(BUILD)/eca_top_respin/place/eca_top.def
+
+check-floor-respin-bad: tests/cases/same_floor_bad.sed
+	@mkdir -p $(BAD_DIR)
+	@sed -f $< $(BUILD)/eca_top_respin/final/eca_top.def > $(BAD_DIR)/same_floor.def
+	@! cmp -s $(BUILD)/eca_top_respin/final/eca_top.def $(BAD_DIR)/same_floor.def || { echo "the edit left the DEF as it was"; exit 1; }
+	$(call expect_fail,$(CHECK_PYTHON) scripts/check_same_floor.py $(BUILD)/eca_top_metal/final/eca_top.def $(BAD_DIR)/same_floor.def,check-floor-respin,same floor)
+	@rm $(BAD_DIR)/same_floor.def
+
 checks-respin: $(METAL_SRC)/applied
 	@status=0; $(MAKE) --no-print-directory -k checks $(RESPIN_CHECK_VARS) || status=1; \
-	$(MAKE) --no-print-directory check-spares-respin check-hold-repair-respin || status=1; exit $$status
+	$(MAKE) --no-print-directory -k check-spares-respin check-hold-repair-respin check-floor-respin || status=1; exit $$status
 
-.PHONY: checks-eco checks-spare checks-metal checks-respin check-spares-respin check-spares check-spares-bad check-flat-timing-spare check-flat-timing-metal
+.PHONY: checks-eco checks-spare checks-metal checks-respin check-spares-respin check-floor-respin check-floor-respin-bad check-spares check-spares-bad check-flat-timing-spare check-flat-timing-metal
 
 # worst setup and hold of the paths that the ECOs change, in every revision
 eco_paths_run = CORNER=$(2) SDC=constraints/eca_top_func.sdc TOP_NETLIST=$(3)/eca_top.v TOP_SPEF=$(3)/eca_top_$(2).spef \
