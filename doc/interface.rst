@@ -721,3 +721,13 @@ The ``RESERVE_OFF`` flop joins chain 32 right after ``hold``, on the same
 clock leaf. The chain grows from 2,109 to 2,110 flops, and because every
 flop's scan output is inverted the chain changes from inverting to
 straight. The integration notes give every chain's length.
+
+Respin revision
+---------------
+
+The respin revision is a new layout of the metal revision's netlist. Every
+port, register and rule of the metal revision holds for it unchanged.
+Chains 32 and 33 together hold the metal revision's ``core_clk`` flops,
+split evenly by place and stitched in another order, 2,106 flops each and
+both straight. Chain 34 holds the same 63 ``reg_clk`` flops in another
+order. The integration notes give every chain's length.
