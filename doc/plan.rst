@@ -959,17 +959,20 @@ inner clock latency from its timing view, on estimated wires, and global
 route does it again on the global routes. On the base layout both left the
 slices' registers 17 ps (SS) and 30 ps (FF) later than the top's registers
 once extracted. After the first detailed route, the respin therefore reads
-the gap at FF on extracted wires and adds pad buffers in front of the early
-side, one for each pad delay of the gap, rounded to the nearest. The router
+the gap at FF on wires extracted as sign-off extracts them, and adds pad
+buffers in front of the early side, one for each pad delay of the gap,
+rounded to the nearest. The router
 then takes the changed trunk nets again, and the repair on extracted wires
 runs after it.
 
 The port budgets count from the mean clock arrival over every register
 clock pin, in which the slices are eight pins among about 4,300, so the
-budgets move with the top's registers. A pad costs about 1.9 times its FF
-delay at SS, so closing a 30 ps gap at FF with two pads turns the SS gap
-from the slices 17 ps late to about 38 ps early. Each class moves by the
-pads' delay, as follows, with its worst slack on the metal revision.
+budgets move with the top's registers. A pad's delay at SS is about 2.2
+times that at FF (23 and 10 ps), and the top's tree behind its pads grows
+from FF to SS faster than the trunk and the slices' views do. With the gap
+closed at FF (the slices 6.7 ps late), the slices' registers come 44.6 ps
+early at SS (run r16). Each class moves with the gap, as follows, with its
+worst slack in the metal and respin revisions.
 
 .. list-table::
    :header-rows: 1
@@ -977,32 +980,33 @@ pads' delay, as follows, with its worst slack on the metal revision.
    * - Class
      - Hold at FF
      - Setup at SS
-     - Metal, hold at FF
+     - Hold at FF, metal and respin
    * - ports into slices (``cr_*``, ``bk_ready``, ``scan_in``)
      - gains
      - loses
-     - +35.1 ps with buffers
+     - +35.1 ps with 459 buffers, +6.1 ps with 65
    * - slice outputs to ports (``bk_*``)
      - loses
      - gains
-     - +74.2 ps
+     - +74.2 ps, +52.5 ps (+65.6 ps at SS)
    * - top registers to slice pins
      - gains
      - loses
-     - +30.2 ps
+     - +30.2 ps, +30.4 ps (flat)
    * - slice pins to top registers
      - loses
      - gains
-     - +72.7 ps (flat)
+     - +72.7 ps, +43.5 ps (flat)
    * - ports to and from top registers
      - unchanged
      - unchanged
-     - +34.6 ps
+     - +34.6 ps, +11.0 ps
 
-The worst setup path, ``bk_ready[7]`` into slice 7, meets with +37.8 ps at
+The worst setup path, ``bk_ready[7]`` into slice 7, meets with +40.9 ps at
 SS in the metal revision, and 167 ps of its delay at SS are five hold
 buffers. Their need at FF is the gap that the balance removes, so the path
-gains more from the buffers that go than it loses to the pads.
+gains more from the buffers that go than it loses to the pads: it meets
+with +113.1 ps in the respin.
 
 The core reset synchronizer drives the reset stages of all eight slices,
 which stand in the row above each slice's reset pin. The respin places it
