@@ -272,6 +272,17 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 2,886.7
      - 17,752 (342 spare)
+   * - `r17 <r17_release_clean.rst>`_
+     - all eight configurations, ``eca_top`` respin shown
+     - clean clone, all five revisions rebuilt, release sign-off of all
+       eight configurations
+     - +0.113
+     - 0
+     - +0.0061 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,886.7
+     - 17,752 (342 spare)
 
 Cell count
 ----------
