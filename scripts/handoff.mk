@@ -56,6 +56,11 @@ $(filter %/eca_top.key,$(HANDOFF_KEYS)): $(HANDOFF_WORK)/%/eca_top.key: FORCE
 handoff_session = mkdir -p $(2) && LEVEL=$(1) STAGE_DIR=$(2) VIEW=$(3) $(4) $(PNR_RUN) scripts/handoff_views.tcl \
   > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
+# the hand-off's SPEF files carry an empty *DATE, as the router writes it, so
+# that a rebuild gives the same bytes: the open extraction fills in the time of
+# day, and no timing rests on that line
+undate_spef = sed -i -e '1,20s/^\*DATE ".*"$$/*DATE ""/' $(1)
+
 # a check's report is kept in the work folder and shown
 handoff_report = $(1) > $(2) 2>&1 || { cat $(2); exit 1; }; cat $(2)
 
@@ -63,6 +68,7 @@ $(HANDOFF_SLICES): $(HANDOFF_WORK)/%/eca_slice.done: $(HANDOFF_WORK)/%/eca_slice
 	@echo "handoff $* eca_slice"
 	@rm -rf $@ $(HANDOFF)/$*/MANIFEST.txt $(HANDOFF)/$*/eca_slice $(@D)/eca_slice && mkdir -p $(HANDOFF)/$*/eca_slice $(@D)/eca_slice
 	@cp $(addprefix $(slice_final)/eca_slice,.v .gds $(VIEW_CORNERS:%=_%.spef)) $(slice_views)/eca_slice.lef $(HANDOFF)/$*/eca_slice/
+	@$(call undate_spef,$(VIEW_CORNERS:%=$(HANDOFF)/$*/eca_slice/eca_slice_%.spef))
 	@for corner in $(VIEW_CORNERS); do \
 	  $(call handoff_session,eca_slice,$(@D)/eca_slice/liberty-$$corner,liberty,CORNER=$$corner \
 	    SDC=$(call revision_sdc,eca_slice,$*,func) \
@@ -98,6 +104,7 @@ $(HANDOFF_TOPS): $(HANDOFF_WORK)/%/eca_top.done: $(HANDOFF_WORK)/%/eca_top.key
 	  $(call handoff_session,eca_top,$(@D)/eca_top/spef-typical,spef,CORNER=typical \
 	  SLICE_LIB=$(slice_views)/eca_slice_typical.lib PREVIOUS_DB=$(top_final)/eca_top.odb \
 	  OUT=$(HANDOFF)/$*/eca_top/eca_top_typical.spef))
+	@$(call undate_spef,$(VIEW_CORNERS:%=$(HANDOFF)/$*/eca_top/eca_top_%.spef))
 	@$(call handoff_session,eca_top,$(@D)/eca_top/lef,lef,PREVIOUS_DB=$(top_final)/eca_top.odb \
 	  OUT=$(HANDOFF)/$*/eca_top/eca_top.lef)
 	@for corner in $(VIEW_CORNERS); do \
