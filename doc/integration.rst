@@ -167,10 +167,10 @@ and the base ones where that folder has none. The rule reads each final layout a
 it stands and never starts the flow, so the layouts must be built first. It
 stops when an input is missing, when a session of the router fails or when
 one of the checks below fails. ``MANIFEST.txt`` in each revision's folder
-lists every file with its size in bytes and its SHA-256. A rebuild gives
-the same manifest, except that the respin's three SPEF files carry the
-date of their extraction in the ``*DATE`` line, so their size and SHA-256
-change with each build while every other line stays the same. The rule's
+lists every file with its size in bytes and its SHA-256, and a rebuild
+gives the same manifest. The respin's SPEF files are copies of its final
+extraction with the ``*DATE`` line emptied, as the other revisions' are
+written, so that the date of a build does not change them. The rule's
 sessions are in ``scripts/handoff_views.tcl`` and its checks in
 ``scripts/handoff_check.py`` and ``scripts/pin_order.py``.
 

@@ -132,7 +132,19 @@ from its own extraction (after routing, after the two hold stages, and the
 final one under three names), the three hand-off SPEF files of the
 respin, which copy the final one, and the respin's hand-off manifest,
 which lists them. Each differs only in its ``*DATE`` line, which the
-extraction fills with the time of day; the README lists this as open.
+extraction fills with the time of day.
+
+Commit 330165f then made the hand-off write its SPEF files with an empty
+date line, as the router writes the other revisions'. ``make handoff``
+was run again at that commit in both the working tree and the clone
+(4 min each), and the manifests of all five revisions (names, sizes and
+SHA-256 of all 115 files) were equal between the two builds. The base,
+ECO, spare and metal manifests were also equal to those of the first
+hand-off at commit 73d4f17; in the respin's, only the three SPEF files
+changed, by their date line. The respin's own SPEF files in the build
+folder keep their date, which the README lists as open. ``make signoff``
+runs no part of the hand-off, so the sign-off results above stand at
+commit 330165f too.
 
 What was not run
 ----------------
