@@ -182,6 +182,7 @@ ci:
 include flow/eco_layout.mk
 include flow/spare_layout.mk
 include flow/respin_layout.mk
+include scripts/diagnosis.mk
 
 # every level of all five revisions from its sources to GDS, the sign-off
 # command on each of the eight configurations, then the project's own checks
