@@ -36,22 +36,23 @@ EQ_IGNORED_CELLS_eca_top_metal ?= TAPCELL_ASAP7_75t_R $(foreach size,10 6 4 2 1,
 # Scan outputs are rewired by the flow, so they leave both designs; the
 # chains must already be stitched in a layout netlist. Where the reference
 # reports x values (arms that the RTL leaves open), an x may stand for
-# either value, as the reference writer asks.
+# either value, as the reference writer asks. A fourth argument names the
+# level whose synthesis gave the reference's sources, libraries and hints.
 define equiv_rules
-build/$(1)/equiv/passed: $$(EQ_NETLIST_$(1)) build/$(1)/synth/$(2).v tools/equivalence.mk $(3)
+build/$(1)/equiv/passed: $(if $(4),,$$(EQ_NETLIST_$(1))) build/$(or $(4),$(1))/synth/$(2).v tools/equivalence.mk $(3)
 	rm -rf build/$(1)/equiv
 	mkdir -p build/$(1)/equiv/in
 	@echo "equivalence of $$(EQ_NETLIST_$(1)) with the RTL of $(1)"
 	@set -e; \
 	work=$$$$(realpath build/$(1)/equiv); \
-	gatesyn ref --top $(2) $$$$(sed 's/^/--lib /' build/$(1)/synth/libs.txt) $$(EQ_BOXES_$(1)) \
+	gatesyn ref --top $(2) $$$$(sed 's/^/--lib /' build/$(or $(4),$(1))/synth/libs.txt) $$(EQ_BOXES_$(1)) \
 	    --remove-port scan_out --findings $$$$work/in/ref.findings --threads $$(EQ_THREADS) \
 	    -o $$$$work/in/ref.v $$(SYNTH_SOURCES_$(1)) > $$$$work/ref.log 2>&1 \
 	    || { tail -5 $$$$work/ref.log; exit 1; }; \
 	perl -0777 -pe 's{(module\s+\w+\s*\()(.*?)(\);)}{my ($$$$a, $$$$h, $$$$c) = ($$$$1, $$$$2, $$$$3); $$$$h =~ s/\s*\bscan_out\b\s*,//; $$$$h =~ s/,\s*\bscan_out\b\s*$$$$//; "$$$$a$$$$h$$$$c"}se' \
 	    $$(EQ_NETLIST_$(1)) | sed -e 's/^\( *\)output\( .*\)\<scan_out;/\1wire\2scan_out;/' > $$$$work/in/net.v; \
 	if grep -q -E '^ *output.*\<scan_out;' $$$$work/in/net.v; then echo "scan_out is still a port of in/net.v"; exit 1; fi; \
-	cp -r build/$(1)/synth/stages $$$$work/in/stages; \
+	cp -r build/$(or $(4),$(1))/synth/stages $$$$work/in/stages; \
 	golden_x=free; \
 	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $$$$work/in/ref.findings; then golden_x=dont_care; fi; \
 	{ \
@@ -60,7 +61,7 @@ build/$(1)/equiv/passed: $$(EQ_NETLIST_$(1)) build/$(1)/synth/$(2).v tools/equiv
 	    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	    echo "verilog_design1_top: '$(2)'"; \
 	    echo "verilog_design2_top: '$(2)'"; \
-	    echo "liberty_files: [$$$$(sed "s/.*/'&'/" build/$(1)/synth/libs.txt | paste -sd, -)]"; \
+	    echo "liberty_files: [$$$$(sed "s/.*/'&'/" build/$(or $(4),$(1))/synth/libs.txt | paste -sd, -)]"; \
 	    echo "mode: replace"; \
 	    echo "golden_x: $$$$golden_x"; \
 	    echo "coarse_cells: true"; \
@@ -92,6 +93,28 @@ $(eval $(call equiv_rules,eca_top_metal,eca_top,build/eca_top_metal/equiv.key))
 build/eca_slice_eco/equiv.key build/eca_top_eco/equiv.key build/eca_top_metal/equiv.key: build/%/equiv.key: FORCE
 	$(call write_key,$(EQ_NETLIST_$*) $(SYNTH_SOURCES_$*))
 
+# The recovery's final netlists, against the RTL that their synthesis read:
+# the ECO slice's and the metal top's. The netlist is keyed and is no
+# prerequisite, so a proof reads the layout as it is and never starts its flow.
+EQ_NETLIST_eca_slice_recovery ?= build/eca_slice_recovery/final/eca_slice.v
+EQ_NETLIST_eca_top_recovery ?= build/eca_top_recovery/final/eca_top.v
+SYNTH_SOURCES_eca_slice_recovery = $(SYNTH_SOURCES_eca_slice_eco)
+SYNTH_SOURCES_eca_top_recovery = $(SYNTH_SOURCES_eca_top_metal)
+EQ_CLOCKS_eca_slice_recovery = $(EQ_CLOCKS_eca_slice)
+EQ_CLOCKS_eca_top_recovery = $(EQ_CLOCKS_eca_top)
+EQ_BOXES_eca_top_recovery = $(EQ_BOXES_eca_top)
+EQ_IGNORED_CELLS_eca_slice_recovery ?= TAPCELL_ASAP7_75t_R
+# the top's refill takes decaps of every threshold voltage
+EQ_IGNORED_CELLS_eca_top_recovery ?= TAPCELL_ASAP7_75t_R $(foreach size,10 6 4 2 1,$(foreach vt,R L SL,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+$(eval $(call equiv_rules,eca_slice_recovery,eca_slice,build/eca_slice_recovery/equiv.key,eca_slice_eco))
+$(eval $(call equiv_rules,eca_top_recovery,eca_top,build/eca_top_recovery/equiv.key,eca_top_metal))
+
+build/eca_slice_recovery/equiv.key build/eca_top_recovery/equiv.key: build/%/equiv.key: FORCE
+	@test -s $(EQ_NETLIST_$*) || { echo "equivalence of $*: no netlist $(EQ_NETLIST_$*)"; exit 1; }
+	$(call write_key,$(EQ_NETLIST_$*) $(SYNTH_SOURCES_$*))
+
 equiv: equiv-eca_slice equiv-eca_top
 
-.PHONY: equiv equiv-eca_slice equiv-eca_top equiv-eca_slice_eco equiv-eca_top_eco equiv-eca_top_metal
+.PHONY: equiv equiv-eca_slice equiv-eca_top equiv-eca_slice_eco equiv-eca_top_eco equiv-eca_top_metal \
+  equiv-eca_slice_recovery equiv-eca_top_recovery
