@@ -190,10 +190,10 @@ def block_pin_position(component, lef, pin_name):
     return component["x"] + x, component["y"] + y
 
 
-def check_pins(check, design, lefs, level, top_layer):
+def check_pins(check, design, lefs, level, top_layer, table):
     signal_ports = {name for name, pin in design["pins"].items() if pin["use"] == "SIGNAL"}
     listed = set()
-    with open(ROOT / "flow" / "pin_order.csv") as handle:
+    with open(table) as handle:
         rows = [row for row in csv.DictReader(handle) if row["level"] == level]
     for row in rows:
         names = expand(row["ports"], signal_ports)
@@ -447,6 +447,8 @@ def main():
     parser.add_argument("--floorplan", type=Path, required=True)
     parser.add_argument("--placed", type=Path, required=True)
     parser.add_argument("--lef", type=Path, action="append", default=[])
+    parser.add_argument("--pin-table", type=Path, default=ROOT / "flow" / "pin_order.csv",
+                        help="the pin table, where a revision fills spare places of the released one")
     arguments = parser.parse_args()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "lef"
@@ -466,7 +468,7 @@ def main():
         check_slice(check, placed, start, lefs, settings, limits)
     else:
         check_top(check, placed, lefs, settings)
-    check_pins(check, placed, lefs, arguments.level, top_layer)
+    check_pins(check, placed, lefs, arguments.level, top_layer, arguments.pin_table)
     check_chains(check, placed, lefs, settings)
 
     for failure in check.failures[:40]:

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--used", action="append", default=[], help="spare cells that a metal change connected")
+    parser.add_argument("--groups", type=int, help="the number of groups that the level must hold")
     arguments = parser.parse_args()
     label = f"spare cells {arguments.level}"
 
@@ -120,6 +121,8 @@ def main():
         faults.append(f"{worst_name} lies {worst:.1f} um from the nearest spare, over {REACH_UM:.0f} um")
 
     groups = {name.split("_")[1] for name in spares}
+    if arguments.groups is not None and len(groups) != arguments.groups:
+        faults.append(f"{len(groups)} groups, not {arguments.groups}")
     summary = (f"{len(spares)} cells in {len(groups)} groups, {len(arguments.used)} used, "
                f"farthest logic cell {worst:.1f} um from a spare")
     if faults:

@@ -1,4 +1,4 @@
-HANDOFF_REVISIONS ?= base eco spare metal respin
+HANDOFF_REVISIONS ?= base eco spare metal respin recovery
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF)/work
 HANDOFF_MODES := func shift
@@ -9,9 +9,9 @@ HANDOFF_CODE := scripts/handoff.mk scripts/handoff_views.tcl scripts/handoff_che
 revision_dir = $(BUILD)/$(1)$(if $(filter base,$(2)),,_$(2))
 
 # a revision's own constraints, where it has them, are in constraints/<revision>;
-# the spare, metal and respin revisions keep the ECO revision's, and the metal
-# and respin tops hold the spare slice
-sdc_revision = $(if $(filter spare metal respin,$(1)),eco,$(1))
+# the spare, metal, respin and recovery revisions keep the ECO revision's, and
+# the metal and respin tops hold the spare slice
+sdc_revision = $(if $(filter spare metal respin recovery,$(1)),eco,$(1))
 slice_revision = $(if $(filter metal respin,$(1)),spare,$(1))
 revision_sdc = $(firstword $(wildcard constraints/$(call sdc_revision,$(2))/$(1)_$(3).sdc) constraints/$(1)_$(3).sdc)
 mode_sdcs = $(foreach mode,$(HANDOFF_MODES),$(mode):$(call revision_sdc,$(1),$(2),$(mode)))
@@ -89,9 +89,10 @@ $(HANDOFF_SLICES): $(HANDOFF_WORK)/%/eca_slice.done: $(HANDOFF_WORK)/%/eca_slice
 	  --views $(slice_views),$(@D)/eca_slice/views.txt)
 	@touch $@
 
-# the top's typical SPEF is extracted here, except the respin's, whose final
-# stage extracts as sign-off does, with one set of rules for every corner; each
-# of the top's models reads the slice's model of the same corner
+# the top's typical SPEF is extracted here, except the respin's and the
+# recovery's, whose final stage extracts as sign-off does, with one set of
+# rules for every corner; each of the top's models reads the slice's model of
+# the same corner
 $(HANDOFF_TOPS): $(HANDOFF_WORK)/%/eca_top.done: $(HANDOFF_WORK)/%/eca_top.key
 	@echo "handoff $* eca_top"
 	@rm -rf $@ $(HANDOFF)/$*/MANIFEST.txt $(HANDOFF)/$*/eca_top $(@D)/eca_top && mkdir -p $(HANDOFF)/$*/eca_top $(@D)/eca_top
@@ -100,7 +101,7 @@ $(HANDOFF_TOPS): $(HANDOFF_WORK)/%/eca_top.done: $(HANDOFF_WORK)/%/eca_top.key
 	@$(PYTHON) scripts/pin_order.py write $(top_final)/eca_top.def --out $(HANDOFF)/$*/eca_top/eca_top_pins.csv
 	@$(call handoff_report,$(PYTHON) scripts/pin_order.py check $(HANDOFF)/$*/eca_top/eca_top_pins.csv,$(@D)/eca_top/pin_order.txt)
 	@cp $(addprefix $(top_final)/eca_top,.v .gds _slow.spef _fast.spef) $(HANDOFF)/$*/eca_top/
-	@$(if $(filter respin,$*),cp $(top_final)/extracted.spef $(HANDOFF)/$*/eca_top/eca_top_typical.spef,\
+	@$(if $(filter respin recovery,$*),cp $(top_final)/extracted.spef $(HANDOFF)/$*/eca_top/eca_top_typical.spef,\
 	  $(call handoff_session,eca_top,$(@D)/eca_top/spef-typical,spef,CORNER=typical \
 	  SLICE_LIB=$(slice_views)/eca_slice_typical.lib PREVIOUS_DB=$(top_final)/eca_top.odb \
 	  OUT=$(HANDOFF)/$*/eca_top/eca_top_typical.spef))
