@@ -182,17 +182,19 @@ ci:
 include flow/eco_layout.mk
 include flow/spare_layout.mk
 include flow/respin_layout.mk
+include flow/recovery_layout.mk
 include scripts/diagnosis.mk
+include scripts/recovery_checks.mk
 
-# every level of all five revisions from its sources to GDS, the sign-off
-# command on each of the eight configurations, then the project's own checks
+# every level of all six revisions from its sources to GDS, the sign-off
+# command on each of the ten configurations, then the project's own checks
 # on the final layouts and flat timing of every revision; every part runs, and
 # any failure fails the target
 # SIGNOFF_FLAGS=--release judges the release bars as well; each level's run still
 # lands in its default folder, which the level above it reads
 SIGNOFF_FLAGS ?=
 signoff: final-eca_slice views-eca_slice final-eca_top eco-src eco-layout synth-eca_slice_eco synth-eca_top_eco \
-  metal-src spare-layout metal-layout synth-eca_top_metal respin-layout
+  metal-src spare-layout metal-layout synth-eca_top_metal respin-layout recovery-slice recovery-layout
 	@status=0; \
 	signoff run signoff/eca_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/eca_top.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -202,14 +204,18 @@ signoff: final-eca_slice views-eca_slice final-eca_top eco-src eco-layout synth-
 	signoff run signoff/eca_top_spare.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/eca_top_metal.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/eca_top_respin.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/eca_slice_recovery.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/eca_top_recovery.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	$(MAKE) --no-print-directory -k checks-spare || status=1; \
 	$(MAKE) --no-print-directory -k checks-metal || status=1; \
 	$(MAKE) --no-print-directory -k checks-respin || status=1; \
-	$(MAKE) --no-print-directory check-spares-bad check-hold-repair-bad check-floor-respin-bad || status=1; \
+	$(MAKE) --no-print-directory -k checks-recovery || status=1; \
+	$(MAKE) --no-print-directory -k equiv-recovery || status=1; \
+	$(MAKE) --no-print-directory check-spares-bad check-hold-repair-bad check-floor-respin-bad checks-recovery-bad || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing check-flat-timing-eco check-flat-timing-spare check-flat-timing-metal \
-	  check-flat-timing-respin check-flat-timing-bad clock-levels-eca_top || status=1; \
+	  check-flat-timing-respin check-flat-timing-recovery check-flat-timing-bad clock-levels-eca_top || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -1,0 +1,62 @@
+source [file dirname [file normalize [info script]]]/setup.tcl
+source $flow_dir/lib/reports.tcl
+source $flow_dir/lib/route.tcl
+source $flow_dir/lib/clock.tcl
+source $flow_dir/eca_slice/recovery.tcl
+
+# Hold is repaired once more with the fast corner alone, as sign-off times it,
+# once for each mode. With both corners loaded the port budgets count from
+# another register than sign-off picks at FF.
+set ::clock_tree_built 1
+open_stage fast
+set_kit_dont_use
+set_dont_use $clock_gate_dont_use
+keep_port_tree scan_en
+set_routing_layers -signal $signal_layers -clock $clock_layers
+extract_as_signoff $stage_dir {}
+read_constraints $::env(SDC)
+report_to before {report_worst_slack -min; report_worst_slack -max}
+
+remove_fillers
+set route_options [list -output_drc $stage_dir/drc.rpt -droute_end_iter $route_iterations \
+  -droute_time_limit $route_time_limit -verbose 1]
+set before [instance_states]
+global_route -start_incremental
+refit_delay_cells $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[hold_aim_options]
+detailed_placement
+set touched 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+}
+puts "route: $touched nets of changed cells routed anew"
+global_route -end_incremental
+detailed_route {*}$route_options
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  detailed_route {*}$route_options
+  set violations [detailed_route_num_drvs]
+}
+if {$violations > 0} {
+  write_db $stage_dir/failed.odb
+  fail "detailed route left $violations violations after the hold repair"
+}
+
+fill_rows $decap_cells $fill_cells $stage_dir/fill_drc.rpt
+global_connect
+check_placement
+check_supplies
+save_stage
+
+extract_as_signoff $stage_dir {}
+report_to after {report_worst_slack -min; report_worst_slack -max}

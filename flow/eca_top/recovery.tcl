@@ -1,0 +1,219 @@
+# recovery settings and steps over the respin's
+source $flow_dir/lib/clock.tcl
+source $flow_dir/recovery/clock_points.tcl
+source $flow_dir/recovery/hold_cells.tcl
+
+# The trunk is balanced to the slice's registers, whose mean late arrival the
+# slice's flow gives for each corner. The midpoint of the view's clock paths
+# that the respin used now falls below them, since the SRAMs are clocked early.
+proc slice_latency {corner} {
+  set handle [open $::env(SLICE_LATENCY)]
+  set text [read $handle]
+  close $handle
+  if {![regexp -line "^$corner (\\S+) " $text -> value]} {
+    fail "no $corner latency in $::env(SLICE_LATENCY)"
+  }
+  return $value
+}
+
+# The trunk is balanced on extracted wires so that the larger of the slow and
+# fast gaps is least. A pad's delay at SS is about 2.2 times that at FF, while
+# the slices' path grows about 1.75 times, so a balance at FF alone left the
+# slices' registers 44.6 ps early at SS (run r16).
+proc rebalance_extracted {slice_pins top_pins location} {
+  global pad_cell
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[mean_arrival $slice_pins $corner] + [slice_latency $corner] - [mean_arrival $top_pins $corner]}]
+  }
+  lassign $gaps slow_gap fast_gap
+  set side top
+  if {[llength [lindex [pad_chain top] 0]] == 0} {
+    set side slices
+  }
+  set slow_step [last_pad_delay $side slow]
+  set fast_step [last_pad_delay $side fast]
+  if {$slow_step eq "" || $fast_step eq "" || $fast_step <= 0} {
+    fail "no pad to measure a pad's delay by"
+  }
+
+  # a positive count delays the top by that many pads
+  set best 0
+  set best_worst [expr {max(abs($slow_gap), abs($fast_gap))}]
+  for {set count -8} {$count <= 8} {incr count} {
+    set worst [expr {max(abs($slow_gap - $count * $slow_step), abs($fast_gap - $count * $fast_step))}]
+    if {$worst < $best_worst - 0.5} {
+      set best $count
+      set best_worst $worst
+    }
+  }
+  puts [format "clock: extracted gap %.1f ps at slow, %.1f ps at fast, pad %.1f and %.1f ps, %d pads, worst gap %.1f ps after" \
+    $slow_gap $fast_gap $slow_step $fast_step $best $best_worst]
+
+  set touched {}
+  for {set move 0} {$move < abs($best)} {incr move} {
+    set late [expr {$best > 0 ? "slices" : "top"}]
+    set early [expr {$best > 0 ? "top" : "slices"}]
+    if {[llength [lindex [pad_chain $late] 0]] > 0} {
+      set pad [lindex [lindex [pad_chain $late] 0] end]
+      lappend touched [[[$pad findITerm A] getNet] getName]
+      remove_pad $late
+    } else {
+      set pad [add_pad $early $pad_cell $location]
+      lappend touched [[[$pad findITerm A] getNet] getName] [[[$pad findITerm Y] getNet] getName]
+      assign_ndr -ndr clock_trunk -net [[[$pad findITerm Y] getNet] getName]
+    }
+  }
+  return [lsort -unique $touched]
+}
+
+# a gated branch may come this much after the ungated registers at SS
+set gate_skew_limit 10
+
+# inputs that take one delay cell each where they miss the hold aim
+proc hold_input_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] eq "SIGNAL"
+        && $name ni {core_clk reg_clk scan_en test_mode core_rst_n reg_rst_n}} {
+      lappend ports $name
+    }
+  }
+  return $ports
+}
+
+# the last pad of a side, which is a cell pad, from its input to its load
+proc last_pad_delay {side corner} {
+  lassign [pad_chain $side] pads loads
+  if {[llength $pads] == 0} {
+    return ""
+  }
+  set pad [lindex $pads end]
+  return [expr {[clock_arrival [get_pins [pin_name [lindex $loads 0]]] $corner]
+    - [clock_arrival [get_pins [pin_name [$pad findITerm A]]] $corner]}]
+}
+
+proc corner_gaps {slice_pins top_pins} {
+  set gaps {}
+  foreach corner {slow fast} {
+    lappend gaps [expr {[mean_arrival $slice_pins $corner] + [slice_latency $corner] - [mean_arrival $top_pins $corner]}]
+  }
+  return $gaps
+}
+
+# Whole pads move the FF gap by about 17 ps and the SS gap by about 36, so the
+# last pad takes the master that leaves the larger gap least, timed on the
+# wires already extracted. The pad's two nets are then routed again.
+set pad_trim_cells {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+  BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+
+proc trim_pads {slice_pins top_pins route_options} {
+  global pad_trim_cells
+  set side top
+  if {[llength [lindex [pad_chain top] 0]] == 0} {
+    set side slices
+  }
+  set pads [lindex [pad_chain $side] 0]
+  if {[llength $pads] == 0} {
+    puts "clock: no pad to trim"
+    return 0
+  }
+
+  # every pin behind the pad moves with it, so one of them stands for its side
+  lassign [corner_gaps $slice_pins $top_pins] slow_gap fast_gap
+  set pad [lindex $pads end]
+  set probe [get_pins [pin_name [lindex [lindex [pad_chain $side] 1] 0]]]
+  set sign [expr {$side eq "top" ? -1 : 1}]
+  set base_slow [clock_arrival $probe slow]
+  set base_fast [clock_arrival $probe fast]
+  set original [[$pad getMaster] getName]
+  set best $original
+  set best_worst ""
+  $pad setDoNotTouch 0
+  foreach cell $pad_trim_cells {
+    $pad swapMaster [[ord::get_db] findMaster $cell]
+    set slow [expr {$slow_gap + $sign * ([clock_arrival $probe slow] - $base_slow)}]
+    set fast [expr {$fast_gap + $sign * ([clock_arrival $probe fast] - $base_fast)}]
+    set worst [expr {max(abs($slow), abs($fast))}]
+    puts [format "clock: %s as %s, gap %.1f ps at slow, %.1f ps at fast" [$pad getName] $cell $slow $fast]
+    if {$best_worst eq "" || $worst < $best_worst} {
+      set best $cell
+      set best_worst $worst
+    }
+  }
+  $pad swapMaster [[ord::get_db] findMaster $original]
+  set before [instance_states]
+  $pad swapMaster [[ord::get_db] findMaster $best]
+  $pad setDoNotTouch 1
+  puts [format "clock: %s takes %s, worst gap %.1f ps" [$pad getName] $best $best_worst]
+  if {$best eq $original} {
+    return 0
+  }
+  return [reroute_changed $before $route_options]
+}
+
+# Two kinds of pad set the two corners. A cell pad (BUFx4f beside the root)
+# grows about 2.2 times from FF to SS. A stretch pad is built as the trunk is,
+# a BUFx16f driving a double-width wire of one trunk step, and grows about as
+# the trunk and the slices' trees do. The counts of each are chosen so that the
+# larger of the SS and FF gaps is least. Every pin behind the pads moves with
+# them, so one top register stands for the top.
+proc pad_delays {cell location probe update} {
+  set before_slow [clock_arrival $probe slow]
+  set before_fast [clock_arrival $probe fast]
+  add_pad top $cell $location
+  uplevel #0 $update
+  set slow [expr {[clock_arrival $probe slow] - $before_slow}]
+  set fast [expr {[clock_arrival $probe fast] - $before_fast}]
+  remove_pad top
+  uplevel #0 $update
+  return [list $slow $fast]
+}
+
+proc balance_two_corners {slice_pins top_pins location update} {
+  global pad_cell trunk_cell trunk_step
+  while {[llength [lindex [pad_chain top] 0]] > 0} {
+    remove_pad top
+  }
+  while {[llength [lindex [pad_chain slices] 0]] > 0} {
+    remove_pad slices
+  }
+  uplevel #0 $update
+  lassign [corner_gaps $slice_pins $top_pins] slow_gap fast_gap
+  set probe [lindex $top_pins 0]
+  lassign $location x y
+  set far [list [expr {$x + $trunk_step}] $y]
+  lassign [pad_delays $pad_cell $location $probe $update] cell_slow cell_fast
+  lassign [pad_delays $trunk_cell $far $probe $update] stretch_slow stretch_fast
+  puts [format "clock: gap %.1f ps at slow, %.1f ps at fast; cell pad %.1f and %.1f ps, stretch pad %.1f and %.1f ps" \
+    $slow_gap $fast_gap $cell_slow $cell_fast $stretch_slow $stretch_fast]
+
+  set best ""
+  for {set stretches 0} {$stretches <= 12} {incr stretches} {
+    for {set cells 0} {$cells <= 16} {incr cells} {
+      set slow [expr {$slow_gap - $cells * $cell_slow - $stretches * $stretch_slow}]
+      set fast [expr {$fast_gap - $cells * $cell_fast - $stretches * $stretch_fast}]
+      set worst [expr {max(abs($slow), abs($fast))}]
+      if {$best eq "" || $worst < $best_worst - 0.5} {
+        set best [list $stretches $cells]
+        set best_worst $worst
+      }
+    }
+  }
+  lassign $best stretches cells
+  set pads {}
+  for {set index 0} {$index < $stretches} {incr index} {
+    lappend pads [add_pad top $trunk_cell [expr {$index % 2 == 0 ? $far : $location}]]
+  }
+  for {set index 0} {$index < $cells} {incr index} {
+    lappend pads [add_pad top $pad_cell $location]
+  }
+  if {[[ord::get_db_block] findNonDefaultRule clock_trunk] ne "NULL"} {
+    foreach pad $pads {
+      assign_ndr -ndr clock_trunk -net [[[$pad findITerm Y] getNet] getName]
+    }
+  }
+  uplevel #0 $update
+  puts [format "clock: %d stretch pads and %d cell pads, worst gap %.1f ps expected" $stretches $cells $best_worst]
+}
