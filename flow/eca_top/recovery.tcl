@@ -22,11 +22,7 @@ proc slice_latency {corner} {
 # slices' registers 44.6 ps early at SS (run r16).
 proc rebalance_extracted {slice_pins top_pins location} {
   global pad_cell
-  set gaps {}
-  foreach corner {slow fast} {
-    lappend gaps [expr {[mean_arrival $slice_pins $corner] + [slice_latency $corner] - [mean_arrival $top_pins $corner]}]
-  }
-  lassign $gaps slow_gap fast_gap
+  lassign [corner_gaps $slice_pins $top_pins] slow_gap fast_gap
   set side top
   if {[llength [lindex [pad_chain top] 0]] == 0} {
     set side slices
@@ -47,7 +43,7 @@ proc rebalance_extracted {slice_pins top_pins location} {
       set best_worst $worst
     }
   }
-  puts [format "clock: extracted gap %.1f ps at slow, %.1f ps at fast, pad %.1f and %.1f ps, %d pads, worst gap %.1f ps after" \
+  puts [format "clock: extracted gap to the aim %.1f ps at slow, %.1f ps at fast, pad %.1f and %.1f ps, %d pads, worst gap %.1f ps after" \
     $slow_gap $fast_gap $slow_step $fast_step $best $best_worst]
 
   set touched {}
@@ -94,10 +90,18 @@ proc last_pad_delay {side corner} {
     - [clock_arrival [get_pins [pin_name [$pad findITerm A]]] $corner]}]
 }
 
+# The gaps are read against an aim with the slices slightly early. On the
+# flat layout of run r19 the slices' means spread over 11 ps above the mean
+# that the balance reads, so the balance aims 8 ps below it; the credit and
+# scan inputs into the slices then need no hold buffers at FF for a late slice.
+set trunk_gap_aim -8.0
+
 proc corner_gaps {slice_pins top_pins} {
+  global trunk_gap_aim
   set gaps {}
   foreach corner {slow fast} {
-    lappend gaps [expr {[mean_arrival $slice_pins $corner] + [slice_latency $corner] - [mean_arrival $top_pins $corner]}]
+    lappend gaps [expr {[mean_arrival $slice_pins $corner] + [slice_latency $corner] - [mean_arrival $top_pins $corner]
+      - $trunk_gap_aim}]
   }
   return $gaps
 }
@@ -216,4 +220,91 @@ proc balance_two_corners {slice_pins top_pins location update} {
   }
   uplevel #0 $update
   puts [format "clock: %d stretch pads and %d cell pads, worst gap %.1f ps expected" $stretches $cells $best_worst]
+}
+
+# The top's input delay cells are sized on placement wires, where the trunk's
+# balance is still an estimate. On extracted wires a cell whose path meets the
+# aim without part of its delay steps down, and one whose path meets it
+# without any goes, so that the top keeps no delay that its routed layout
+# does not need. The nets that lose a cell are returned.
+proc trim_delay_cells {aim} {
+  global stitch_cells
+  set covers [dict create]
+  foreach {value cell} $stitch_cells {
+    dict set covers $cell $value
+  }
+  set nets {}
+  set steps 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold_input_* [$inst getName]]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![dict exists $covers $master]} {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/Y] slack_min]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    set spare [expr {$slack - $aim}]
+    while {$spare > 0} {
+      set smaller [smaller_delay_cell $master]
+      set saved [expr {[dict get $covers $master] - ($smaller eq "" ? 0 : [dict get $covers $smaller])}]
+      if {$saved > $spare} {
+        break
+      }
+      set spare [expr {$spare - $saved}]
+      incr steps
+      if {$smaller eq ""} {
+        lappend nets [[[$inst findITerm A] getNet] getName]
+        remove_delay_cell $inst
+        set master ""
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $smaller]
+      set master $smaller
+    }
+  }
+  puts "hold: $steps steps down and [llength $nets] delay cells removed at inputs"
+  return $nets
+}
+
+# hold repair on extracted wires, with the delay cells trimmed and refitted first
+proc repair_routed_to_aim {route_options} {
+  global setup_margin hold_margin
+  set before [instance_states]
+  global_route -start_incremental
+  bound_reset_bypass
+  if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+  }
+  set nets [trim_delay_cells $hold_margin]
+  refit_delay_cells $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}[hold_aim_options]
+  detailed_placement
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set touched 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  puts "route: $touched nets of changed cells routed anew"
+  global_route -end_incremental
+  detailed_route {*}$route_options
+  return [detailed_route_num_drvs]
 }
