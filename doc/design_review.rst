@@ -379,3 +379,108 @@ were found sound; the findings below were fixed before the patch.
        flop on one, and shifts flush and random patterns through it.
      - ``check-scan`` in ``checks-respin``, and sign-off's crossings check
        on the respin
+
+Recovery revision
+-----------------
+
+The recovery plan was reviewed from the requirements, the plan and the
+recovery's targets by a reviewer who had no part in it, once the slice's
+diagnosis and the first trial layouts existed. The findings and their
+fixes are below. The figures of the trials are those of run r19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RC-1
+     - Whole pads move the SS gap by about 36 ps and the FF gap by about
+       17 ps, so with the trial's extracted gaps of +12.6 ps (SS) and
+       +25.0 ps (FF) neither no pad nor one more pad brings both corners
+       within 20 ps. The plan's pad figures and its starting point were
+       also quoted from different reports.
+     - high
+     - The pad count is chosen on extracted wires to make the larger of
+       the two gaps least, and the last pad then takes the master, from
+       ``BUFx12f`` to ``HB2xp67``, that leaves the larger gap least. The
+       plan quotes the skew from the flat clock report alone.
+     - ``check-clock-levels-recovery`` at SS and FF, and
+       ``check-clock-levels-bad`` on the respin
+   * - RC-2
+     - A hold delay cell on an input with a tight setup budget costs its
+       setup at SS, such as ``bk_ready`` (the top's worst path through the
+       slice's view in the respin) or the enable of ``u_gate_exp``, the
+       slice's worst setup path.
+     - high
+     - A delay cell whose output misses the setup margin at SS steps down
+       to the next smaller cell, or is left out. The cell drives only the
+       loads that miss hold.
+     - the setup goals of both levels in both modes, and
+       ``check-flat-timing-recovery``
+   * - RC-3
+     - The band inputs' capturing registers sit behind ``u_gate_exp``,
+       whose branch comes about 15 ps after the ungated registers at SS, so
+       the class is partly a clock cause.
+     - high
+     - Accepted in part. Gated branches that come over 10 ps late on the
+       extracted wires have their buffers upsized. The gate itself cannot
+       move up the tree, because its enable is the slice's worst setup
+       path, so the rest of the class stays with the budget's delay cells.
+     - the route stage's log of gates, and the class table of
+       ``make report-slice-diagnosis``
+   * - RC-4
+     - The plan gave no path from the respin's 272 top cells to 200.
+     - high
+     - The top takes the slice's fixes: one delay cell per input that
+       misses (``res_data``, ``csr_*``, the credit inputs), the evened
+       gated branches of the reservation queue, and the balance at both
+       corners. The record gives the count by class.
+     - ``check-hold-repair-recovery``
+   * - RC-5
+     - Nothing in the plan raised the grant loop to +200 ps. The head
+       register's gated leaf buffer took 73 ps at SS on the routed trial,
+       which clocked the head about 50 ps after the free counts.
+     - high
+     - Gated branches are evened on the extracted wires of the routed top,
+       as in RC-3.
+     - ``check-grant-loop-recovery`` and ``check-grant-loop-bad``
+   * - RC-6
+     - The slice's aim of 6 ps left out the 2 to 4 ps by which the base
+       flow's final report fell below its own aim.
+     - medium
+     - Rejected with figures: the recovery repairs hold last on extracted
+       wires with the fast corner alone, so its final report is at the aim,
+       and the plan's table gains the recovery's own row.
+     - the slice's hold goals in both modes, and flat timing
+   * - RC-7
+     - The power claim used an estimate at FF with default activity, while
+       the goal is sign-off's figure at the workload, whose SRAM group
+       carries 1.7 mW a macro from the limits on top of Liberty.
+     - medium
+     - The record judges the slice's power by sign-off's figure and by the
+       diagnosis' groups at the workload, and explains the macro term.
+     - the slice's ``power_mw`` goal and ``make report-slice-diagnosis``
+   * - RC-8
+     - The SRAM clock point rests on the SRAM's typical-only view, and one
+       tree level can overshoot the need.
+     - medium
+     - The plan marks those figures as estimates. The step is kept only
+       where the inputs' setup at SS keeps its margin.
+     - the slice's sign-off, whose paths through the SRAMs are estimates
+   * - RC-9
+     - The recovery had no targets table, and two targets had no check.
+     - medium
+     - The plan has a targets table, and ``checks-recovery`` runs the
+       clock-level and grant-loop checks.
+     - ``make checks-recovery`` and ``checks-recovery-bad``
+   * - RC-10
+     - The new placement changes the slice's chain lengths, and with them
+       each chain's polarity, which the integration notes give.
+     - low
+     - The integration notes give the recovery's chain lengths and
+       polarity.
+     - ``check-scan`` on both recovery levels

@@ -155,8 +155,8 @@ Views
 
 The hand-off views of both levels are built by ``make handoff`` into
 ``build/handoff/<revision>/<level>/``, one folder for each revision in
-``HANDOFF_REVISIONS`` (``base``, ``eco``, ``spare``, ``metal`` and
-``respin``). ``make handoff-base`` builds the base revision alone. The base
+``HANDOFF_REVISIONS`` (``base``, ``eco``, ``spare``, ``metal``, ``respin``
+and ``recovery``). ``make handoff-base`` builds the base revision alone. The base
 revision is read from ``build/eca_slice`` and ``build/eca_top``, and every
 other one from ``build/<level>_<revision>``, except that the metal and
 respin revisions' slice is the spare slice. The spare set is the tape-out
@@ -390,3 +390,32 @@ with the source's worst slacks (111.2 ps of setup at SS and 6.1 ps of hold
 at FF). The top's slow model gives a minimum ``core_clk``
 period of 1,125.4 ps.
 
+
+Recovery revision
+-----------------
+
+The recovery revision rebuilds both levels with the metal revision's
+function, ECO 1, 2 and 3. For chip integration its edge is the respin's:
+the top's outline, its pins with their layers and shapes, the pin order and
+the supply straps are the same, and the top's configuration holds them
+against the respin top (``[frozen]``). The slice's outline, its pins and
+pin order, the SRAMs' places and orientations, the keep-outs and the
+power grid are the spare slice's, which the slice's configuration and
+``make check-floor-recovery`` hold. The register map, the ``ID`` version
+and every behaviour at the ports are the metal revision's.
+
+Inside the outlines both levels' netlists, timing models, SPEF and GDS are
+new. The slice's hold-repair cells fell from 2,615 to 377, and the slice's
+clock tree has ``BUFx6f`` leaves and clocks its SRAMs ahead of its
+registers on purpose, so the slice's timing model gives an earliest inner
+clock latency of 89.5 ps at FF, set by the SRAMs, against a mean at the
+registers of 143.7 ps. The top balances its trunk to that mean at both
+corners, with cell pads and stretch pads behind the root. The slices' chains hold
+1,643 flops each and invert, where the spare slice's chains 0 and 3 held
+1,642 and 1,644 and were straight. The top's chains and every chain's
+order are new, so test patterns come from the recovery's netlists.
+
+The recovery's views are built by ``make handoff-recovery`` and sit in
+``build/handoff/recovery``. Its SPEF files, at both levels, are one
+extraction by the open engine, as sign-off makes it, copied for each
+corner with the ``*DATE`` line emptied.

@@ -1051,3 +1051,285 @@ Targets
 The size row of the README counts functional cells. The respin's count
 falls with the hold buffers, while ``SLOTS`` stays at 128 and no function is
 removed.
+
+Recovery revision
+-----------------
+
+The recovery revision (``recovery``) takes back the area and power that the
+hold repair of releases 1.0 and 1.1 left in the slice, which is placed eight
+times, and balances the two levels' clocks at both corners. The slice is
+the ECO slice's synthesized netlist, placed, clocked and routed afresh
+inside the spare slice's outline and pins, with the SRAMs, keep-outs, power
+grid and chain ports where the base floorplan puts them. The ECO's two
+ports take the two spare places after ``free_inc``, as on the ECO layout.
+The top is the metal revision's netlist, built again by the respin's flow
+against the recovery slice's views and GDS. Both levels take spare groups by
+the spare revision's rule. Releases 1.0 to 1.2 keep their scripts, and the
+recovery's stages stand in scripts of their own
+(``flow/eca_slice/recovery_*.tcl``, ``flow/eca_top/recovery_*.tcl`` and
+``flow/recovery``).
+
+Slice hold classes
+~~~~~~~~~~~~~~~~~~
+
+``make report-slice-diagnosis`` sorts the slice's hold-repair cells by the
+worst hold end that each one drives, at FF in the functional mode, as the
+top's report does, and gives the slice's clock latency at FF and SS and its
+power at the workload by group. On the spare slice's final layout (run r18,
+2,615 cells named ``hold*``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Ends
+     - Slack before repair, median (ps)
+     - Clock at start / end, median (ps)
+   * - SRAM input
+     - 196
+     - 186
+     - +9.0
+     - 121.2 / 117.3
+   * - scan stitch
+     - 1,592
+     - 1,420
+     - +7.4
+     - 124.3 / 124.8
+   * - input from the band
+     - 724
+     - 307
+     - -17.2
+     - port (reference 125.5) / 125.1
+   * - input from the south edge
+     - 17
+     - 10
+     - -7.9
+     - port (reference 125.7) / 127.3
+   * - reset
+     - 1
+     - 1
+     - +25.4
+     - port / 133.5
+   * - other
+     - 85
+     - 85
+     - +14.8
+     - 124.8 / 123.9
+
+The causes and fixes, by class:
+
+- SRAM inputs. All 196 cells are on ``u_pack.pixel_data`` into the write
+  data. The SRAMs' clock already came 3.7 ps before the launching
+  registers', and 160 of the cells went on inputs that met the SRAM's 50 ps
+  hold but not the 15 ps aim. Each SRAM's clock buffer is moved up the
+  register tree one level at a time until its inputs meet the aim by the
+  clock's arrival alone. It stops a level early where the input setup at
+  SS would fall below the setup margin or the read data's hold below the
+  aim.
+- Scan stitches. 870 cells join flops of one leaf that met hold by 9.4 ps
+  before repair, and 473 join two leaves, the capturing one 3.7 ps later.
+  The chains are stitched again after the tree in leaf order, as in the
+  respin's band, and a stitch that still misses the aim gets one delay cell
+  beside its sink.
+- Inputs from the band and from the south edge. Every end missed hold
+  before repair. The port budget's minimum delay of zero counts from the
+  reference register's early clock, and hold is checked at the capturing
+  register's late clock plus the library's hold and the 8 ps uncertainty,
+  which leaves the bare path from the pin about 17 ps short at FF. The
+  budget is fixed, so each input that misses gets one delay cell in front
+  of the loads that miss, sized for the worst of them, in place of a string
+  of two or three repair buffers.
+- Reset and other. The copy registers of ``exp_data`` loaded from a
+  neighbour on the same leaf met hold by 14.8 ps, so only the aim put
+  buffers there. The derived aim is their fix.
+
+The slice's tree builder already balances gated branches against the rest
+of the tree, so no clock gate of the slice is moved (the tree stage logs
+each gate's arrival against the ungated registers' mean).
+
+The slice's aim is derived as the top's was, from what its flow's final
+report, its sign-off and flat timing read at FF on the same layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Repair aim
+     - Flow's final report
+     - Sign-off
+     - Flat, inside the slices
+   * - r05, r10 (base slice)
+     - 15 ps
+     - +12.8 ps
+     - +12.3 ps
+     - +12.8 ps
+   * - r11 (ECO slice)
+     - 15 ps
+     - +11.4 ps
+     - +11.3 ps
+     - not kept
+   * - r13, r16 (spare slice)
+     - 15 ps
+     - +11.4 ps
+     - +10.5 ps
+     - +12.8 ps
+
+Sign-off read up to 0.9 ps below the flow, and flat timing read no worse
+than sign-off inside the slices. The target of +5 ps therefore needs an aim
+of 5 + 0.9 = 5.9 ps, which is rounded up to 6 ps. The recovery extracts the
+routed slice as sign-off does and repairs hold last with the fast corner
+alone in each mode, as the respin does for the top. The 8 ps hold
+uncertainty and the SRAM's 50 ps hold stay in the constraints.
+
+SRAM clock point
+~~~~~~~~~~~~~~~~
+
+The SRAMs' clock pins are taken off the tree while it is built, and each
+SRAM then gets a ``BUFx12f`` beside its clock pins, fed from the nearest
+leaf whose early arrival is no later than the registers' mean, as in the
+base. The recovery then moves that buffer's input up the register tree one
+level at a time, while the SRAM's data inputs miss the hold aim on
+placement wires. Each step is kept only if the inputs' setup at SS stays
+above the setup margin (150 ps) and the read data's hold stays above the
+aim. The SRAM's inputs come from registers one stage away, with about
+450 ps of setup to spare at SS, so the step costs the setup into the SRAM
+nothing that matters. The read data leaves the SRAM earlier by the same
+step, which the read path's setup gains and its hold can spare, since the SRAM's
+clock-to-output is 218 ps in its typical view (196 ps with the early derate).
+The SRAM has a typical view only, so its hold, its clock-to-output and every
+slack through it are estimates at FF and SS, as in every revision.
+
+Slice tree
+~~~~~~~~~~
+
+The tree builder's own choice of ``BUFx12f`` for the leaves drove about 19
+flops each and spent clock power on its own internal energy. The recovery
+names ``BUFx6f`` as the leaf buffer, which meets the slew limit at that
+load. On the placed recovery slice this took the estimated clock power from
+2.79 to 2.61 mW at FF and the latest register's insertion delay at SS from
+309 to 300 ps. The skew bound stays at 60 ps: a bound of 20 ps gave a
+lower insertion delay but 26% more tree buffers, and more clock power than
+the spare slice (run r19).
+
+Clock balance between the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels' registers take ``core_clk`` from the trunk's root
+(``clock_trunk_root``, ``BUFx16f``) above the middle of the slice row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cells and wires
+   * - root to a slice's registers
+     - the trunk's halves and splits with ``BUFx16f`` repeaters at most
+       80 um apart on double-width wires, a tap above the slice's clock
+       pin, then the slice's own tree: a ``BUFx12f`` root, ``BUFx6f`` to
+       ``BUFx12f`` levels on M4 to M6, the clock gates, and ``BUFx6f``
+       leaves
+   * - root to the top's registers
+     - the pads behind the root, then the top's own tree of ``BUFx2`` to
+       ``BUFx24`` cells and its clock gates
+
+A cell's delay grows about 2.2 times from FF to SS, and a wire's not at
+all, since the kit has one set of extraction rules. The slices' path holds
+the trunk's long wires and the slice tree's M5 runs, so it grows less: the
+slice's registers' mean late arrival from its clock pin is 143.7 ps at FF
+and 261.8 ps at SS (1.82 times). The respin's pads were ``BUFx4f`` cells
+beside the root with a few microns of wire each, which grow 2.2 times (10
+to 23 ps in the respin, 13 to 29 ps on placement wires in the recovery). A
+trunk balanced with such pads at one corner drifts at the other by about
+16 ps for each pad: the respin's nine pads, balanced at FF, left the
+slices' registers 24.3 ps early at SS in the flat clock report.
+
+The recovery therefore uses two kinds of pad, and sets one corner with
+each:
+
+- A cell pad is the respin's ``BUFx4f`` beside the root.
+- A stretch pad is built as the trunk is, a ``BUFx16f`` driving a
+  double-width wire of one trunk step (80 um) along the band, the next one
+  back. It grows about as much as the trunk and the slices' trees do (47
+  to 66 ps on placement wires, 1.40 times).
+
+The tree stage measures the gaps at SS and FF with no pad, and one pad of
+each kind, and places the numbers of each that make the larger of the two
+gaps least. Global routing does it again on its routes. On the extracted
+wires after the first detailed route, the number of cell pads is set again
+the same way, and the last cell pad then takes the master, from ``BUFx12f``
+to ``HB2xp67``, that leaves the larger gap least. The trunk is balanced to
+the slice's registers' mean late arrival at each corner, which the slice's
+flow writes beside its views. The midpoint of the view's earliest and
+latest clock paths, which the respin used, now lies 20 ps below the
+registers, since the SRAMs are clocked early on purpose.
+
+The skew between the levels is read from the flat clock report of the
+routed layout (``make check-clock-levels-recovery``) as the largest
+difference between one slice's mean register arrival and the top's, at SS
+and at FF. The slices differ among themselves by up to 9 ps, so the balance
+must leave each corner's mean gap within about 15 ps.
+
+Gated leaves
+~~~~~~~~~~~~
+
+The tree builder balances the branches behind clock gates against the rest
+of the tree on placement wires. The tree stage then compares each gate's
+registers with the ungated registers' mean, and moves a gate whose
+registers come later up the tree one level at a time, as long as its enable
+keeps its setup margin. The slice's gates came within 16 ps of the mean
+and the top's within 3 ps, and none moved: a level up overshot by more, or,
+for ``u_gate_exp`` in the slice, cost its enable the setup that the slice's
+worst path holds. On the extracted wires of the routed layouts each gate
+is compared again, now with the registers that its own registers feed, and
+the buffers below a gate whose registers come over 10 ps later are upsized
+while that gains. A gate is not moved there, since a clock net that gains a
+load has no extracted wire until it is routed again.
+
+The grant loop's head register is the reservation queue's ``head_*``
+registers behind ``u_head_gate``. The placer spread them down the channel
+between slices 3 and 4, towards the reservation port, over 175 um, so
+their gated branch ran the length of the channel and came about 90 ps after
+the free counts at SS. The recovery keeps the head register's cells in the
+band above the channel, beside the grant loop, so that its branch and its
+paths into the loop stay short. The queue's entries stay near the port and
+reach the head in a cycle of their own.
+
+The reservation queue's entries take ``res_data`` with a minimum input
+delay of zero, like the slice's inputs from the band, so the same fix
+applies at the top: one delay cell for each input that misses the aim,
+sized for the worst of its loads.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Judged by
+   * - hold-repair cells
+     - at most 600 in the slice, 200 in the top
+     - ``make check-hold-repair-recovery``
+   * - slice setup at SS with OCV, func and shift
+     - at least +139 ps
+     - ``[[goal]]`` in the slice's configuration
+   * - top setup at SS with OCV, func and shift
+     - at least +90 ps
+     - ``[[goal]]`` in the top's configuration
+   * - hold at FF, each level and flat
+     - at least +5 ps, and met at SS
+     - ``[[goal]]``, ``make check-flat-timing-recovery``
+   * - skew between the levels, flat, SS and FF
+     - at most 20 ps
+     - ``make check-clock-levels-recovery``
+   * - grant loop, flat at SS
+     - at least +200 ps of setup
+     - ``make check-grant-loop-recovery``
+   * - slice power at the workload
+     - below the spare slice's 26.94 mW
+     - ``[[goal]]`` (``power_mw``), ``make report-slice-diagnosis``
+   * - the respin's targets
+     - as released
+     - locked limits, ``make checks-recovery``
