@@ -243,3 +243,11 @@ $(RECOVERY_TOP)/final/eca_top.png: $(RECOVERY_TOP)/final/eca_top.odb flow/lib/pi
 recovery-picture: $(RECOVERY_TOP)/final/eca_top.png
 
 .PHONY: recovery-picture
+
+$(RECOVERY_SLICE)/final/eca_slice.png: $(RECOVERY_SLICE)/final/eca_slice.odb flow/lib/picture.tcl
+	@DEF=$(abspath $(RECOVERY_SLICE)/final/eca_slice.def) PICTURE=$(abspath $@) EXTRA_LEFS=$(PLATFORM)/lef/fakeregfile_128x64.lef HIGHLIGHT='spare_*' PICTURE_SIZE=800 \
+	  $(SPARE_PICTURE_RUN) flow/lib/picture.tcl > $(RECOVERY_SLICE)/final/picture.log 2>&1 || { tail -20 $(RECOVERY_SLICE)/final/picture.log; exit 1; }
+
+recovery-pictures: $(RECOVERY_TOP)/final/eca_top.png $(RECOVERY_SLICE)/final/eca_slice.png
+
+.PHONY: recovery-pictures

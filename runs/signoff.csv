@@ -38,6 +38,25 @@ eca_slice_eco,setup_slack_ns,0.139414
 eca_slice_eco,synth_cells,19361
 eca_slice_eco,timed_endpoints,28442
 eca_slice_eco,wire_length_um,182631
+eca_slice_recovery,bench_credit_latency_cycles,4
+eca_slice_recovery,bench_cycles,2492
+eca_slice_recovery,bench_drain_rate_pct,100
+eca_slice_recovery,bench_export_rate_pct,100
+eca_slice_recovery,bench_grant_rate_pct,100
+eca_slice_recovery,bench_workload_end_ns,2574
+eca_slice_recovery,bench_workload_start_ns,559
+eca_slice_recovery,cell_area_um2,4124.87
+eca_slice_recovery,core_area_um2,10749.5
+eca_slice_recovery,die_area_um2,11261.8
+eca_slice_recovery,excepted_endpoints,0
+eca_slice_recovery,exceptions,4
+eca_slice_recovery,hold_slack_ns,0.006691
+eca_slice_recovery,period_ns,1.25
+eca_slice_recovery,power_mw,26.8109
+eca_slice_recovery,setup_slack_ns,0.158176
+eca_slice_recovery,synth_cells,19361
+eca_slice_recovery,timed_endpoints,28442
+eca_slice_recovery,wire_length_um,194243
 eca_slice_spare,bench_credit_latency_cycles,4
 eca_slice_spare,bench_cycles,2492
 eca_slice_spare,bench_drain_rate_pct,100
@@ -126,6 +145,32 @@ eca_top_metal,setup_slack_ns,0.040941
 eca_top_metal,synth_cells,10607
 eca_top_metal,timed_endpoints,27258
 eca_top_metal,wire_length_um,391052
+eca_top_recovery,bench_credit_latency_cycles,4
+eca_top_recovery,bench_cycles,5012
+eca_top_recovery,bench_drain_rate_pct,100
+eca_top_recovery,bench_export_rate_pct,100
+eca_top_recovery,bench_grant_rate_pct,100
+eca_top_recovery,bench_reserve_off_credit_latency_cycles,4
+eca_top_recovery,bench_reserve_off_drain_rate_pct,100
+eca_top_recovery,bench_reserve_off_export_rate_pct,100
+eca_top_recovery,bench_reserve_off_grant_rate_pct,100
+eca_top_recovery,bench_reserve_off_workload_end_ns,5724
+eca_top_recovery,bench_reserve_off_workload_start_ns,3705
+eca_top_recovery,bench_workload_end_ns,2574
+eca_top_recovery,bench_workload_start_ns,559
+eca_top_recovery,cell_area_um2,2858.92
+eca_top_recovery,core_area_um2,121634
+eca_top_recovery,die_area_um2,122886
+eca_top_recovery,excepted_endpoints,966
+eca_top_recovery,exceptions,12
+eca_top_recovery,hold_slack_ns,0.006775
+eca_top_recovery,max_delays_ns,6.25
+eca_top_recovery,period_ns,1.25
+eca_top_recovery,power_mw,219.576
+eca_top_recovery,setup_slack_ns,0.118138
+eca_top_recovery,synth_cells,10607
+eca_top_recovery,timed_endpoints,27258
+eca_top_recovery,wire_length_um,401594
 eca_top_respin,bench_credit_latency_cycles,4
 eca_top_respin,bench_cycles,5012
 eca_top_respin,bench_drain_rate_pct,100
