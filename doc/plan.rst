@@ -1174,9 +1174,16 @@ report, its sign-off and flat timing read at FF on the same layouts:
      - +11.4 ps
      - +10.5 ps
      - +12.8 ps
+   * - r19 (recovery slice)
+     - 6 ps
+     - +6.7 ps
+     - +6.7 ps
+     - +6.7 ps
 
 Sign-off read up to 0.9 ps below the flow, and flat timing read no worse
-than sign-off inside the slices. The target of +5 ps therefore needs an aim
+than sign-off inside the slices. The recovery, which repairs last on
+extracted wires at FF alone, read the same +6.7 ps in its flow, at
+sign-off and flat. The target of +5 ps therefore needs an aim
 of 5 + 0.9 = 5.9 ps, which is rounded up to 6 ps. The recovery extracts the
 routed slice as sign-off does and repairs hold last with the fast corner
 alone in each mode, as the respin does for the top. The 8 ps hold
@@ -1287,13 +1294,15 @@ while that gains. A gate is not moved there, since a clock net that gains a
 load has no extracted wire until it is routed again.
 
 The grant loop's head register is the reservation queue's ``head_*``
-registers behind ``u_head_gate``. The placer spread them down the channel
-between slices 3 and 4, towards the reservation port, over 175 um, so
-their gated branch ran the length of the channel and came about 90 ps after
-the free counts at SS. The recovery keeps the head register's cells in the
-band above the channel, beside the grant loop, so that its branch and its
-paths into the loop stay short. The queue's entries stay near the port and
-reach the head in a cycle of their own.
+registers behind ``u_head_gate``. The placer spreads them down the channel
+between slices 3 and 4, towards the reservation port, over 175 um, so their
+gated branch runs the length of the channel and comes about 90 ps (late
+arrival) after the free counts' early arrival at SS, and their paths into
+the loop cross the channel. Kept in the band above the channel, beside the
+loop, they sent their entries' wires up the channel instead, and global
+routing overflowed on 92 edges there (run r19). The recovery therefore
+keeps the respin's placement of the queue, and the grant loop's +200 ps
+stays open with its best figure (run r19).
 
 The reservation queue's entries take ``res_data`` with a minimum input
 delay of zero, like the slice's inputs from the band, so the same fix

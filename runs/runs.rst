@@ -283,6 +283,36 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 2,886.7
      - 17,752 (342 spare)
+   * - `r18 <r18_slice_diagnosis.rst>`_
+     - ``eca_slice`` spare
+     - diagnosis of the hold-repair cells, clock latency and power
+     - +0.139
+     - 0
+     - +0.0105 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 4,309.3
+     - 24,239 (228 spare)
+   * - `r19 <r19_recovery.rst>`_ (S3)
+     - ``eca_slice`` recovery
+     - route, sign-off
+     - +0.158
+     - 0
+     - +0.0067 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 4,124.9
+     - 22,188 (228 spare)
+   * - `r19 <r19_recovery.rst>`_ (T12)
+     - ``eca_top`` recovery
+     - route, sign-off
+     - +0.118
+     - 0
+     - +0.0068 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,858.9
+     - 17,220 (342 spare)
 
 Cell count
 ----------
@@ -354,3 +384,9 @@ the routed databases of runs r02 and r03, and of runs r05 and r08.
      -
      -
      - 209,498, and 2,166 spare (8 x 228 + 342)
+   * - routed, recovery revision (r19), spare cells apart
+     -
+     - 21,960 and 16,878
+     -
+     -
+     - 192,558, and 2,166 spare (8 x 228 + 342)
