@@ -436,17 +436,22 @@ fixes are below. The figures of the trials are those of run r19.
      - The plan gave no path from the respin's 272 top cells to 200.
      - high
      - The top takes the slice's fixes: one delay cell per input that
-       misses (``res_data``, ``csr_*``, the credit inputs), the evened
-       gated branches of the reservation queue, and the balance at both
-       corners. The record gives the count by class.
+       misses (``res_data``, ``csr_*``, the credit inputs), stepped down or
+       removed on extracted wires where the routed layout meets the aim
+       without it, and the balance at both corners with the slices
+       slightly early. The record gives the count by class. The top holds
+       226 cells, and the target stays open.
      - ``check-hold-repair-recovery``
    * - RC-5
      - Nothing in the plan raised the grant loop to +200 ps. The head
        register's gated leaf buffer took 73 ps at SS on the routed trial,
        which clocked the head about 50 ps after the free counts.
      - high
-     - Gated branches are evened on the extracted wires of the routed top,
-       as in RC-3.
+     - Accepted. Gated branches are compared on the extracted wires with
+       the registers that they feed, and upsized where late, which gained
+       under 1 ps here. Moving the gate there, and keeping the head
+       register in the band, failed (run r19), so the grant loop stays
+       open at +106.5 ps.
      - ``check-grant-loop-recovery`` and ``check-grant-loop-bad``
    * - RC-6
      - The slice's aim of 6 ps left out the 2 to 4 ps by which the base

@@ -104,20 +104,25 @@ mixes the clocks, and no spare flop is on a chain.
      - ECO and spare revisions
      - Metal revision
      - Respin revision
+     - Recovery revision
    * - 0 to 31 (slice *i* on 4i to 4i+3)
      - 1,642, 1,643, 1,643 and 1,644 flops in every slice
      - the same
      - the same
+     - 1,643 flops each, inverting
    * - 32
      - 2,109 flops, inverting
      - 2,110 flops, straight (``RESERVE_OFF`` after ``hold``)
+     - 2,106 flops, straight
      - 2,106 flops, straight
    * - 33
      - 2,102 flops, straight
      - the same
      - 2,106 flops, straight
+     - 2,106 flops, straight
    * - 34
      - 63 flops, inverting (58 in the base revision)
+     - the same
      - the same
      - the same
 
@@ -412,8 +417,9 @@ clock latency of 89.5 ps at FF, set by the SRAMs, against a mean at the
 registers of 143.7 ps. The top balances its trunk to that mean at both
 corners, with cell pads and stretch pads behind the root. The slices' chains hold
 1,643 flops each and invert, where the spare slice's chains 0 and 3 held
-1,642 and 1,644 and were straight. The top's chains and every chain's
-order are new, so test patterns come from the recovery's netlists.
+1,642 and 1,644 and were straight. The top's chains 32 to 34 keep the respin's lengths (2,106, 2,106 and 63
+flops), and every chain's order is new, so test patterns come from the
+recovery's netlists.
 
 The recovery's views are built by ``make handoff-recovery`` and sit in
 ``build/handoff/recovery``. Its SPEF files, at both levels, are one
