@@ -13,7 +13,7 @@ report-slice-diagnosis`` (14 s at 8 threads); the files are in
 Method
 ------
 
-- ``scripts/slice_hold_repair.tcl`` (laypnr, FF libraries, fast SPEF,
+- ``scripts/slice_hold_repair.tcl`` (the router, FF libraries, fast SPEF,
   ``constraints/eco/eca_slice_func.sdc`` with ``::clock_tree_built 1``,
   SRAM derates 0.90/1.10) gives each repair cell the worst hold path
   through it, and classes it by the first match of: end on a
@@ -27,11 +27,11 @@ Method
 - ``make check-slice-hold-repair-bad`` runs it with ``MAX_CELLS=600`` and
   sees ``FAIL slice hold repair: 2615 cells, more than 600``.
 - Power: the locked bench (``build/eco/src``, ``+test=workload +seed=1
-  +period_ns=1.25``) ran in Poppy with all eight slices replaced by the
+  +period_ns=1.25``) ran in the simulator with all eight slices replaced by the
   final netlist and the ASAP7 cell models of ``scripts/cell_models.py``
   (zero delay), and gave ``BENCH PASS`` (export and drain rates 100%).
   Slice 0 was dumped to VCD from the opening of the export window
-  (558.75 ns) to the end of the run (3,114.8 ns, 2,045 cycles). laypnr read
+  (558.75 ns) to the end of the run (3,114.8 ns, 2,045 cycles). The router read
   the netlist with the TT libraries, the typical SPEF and the functional
   SDC, ``read_vcd -scope eca_tb/dut/g_slice[0]/u_slice``, and
   ``scripts/slice_power.tcl`` summed ``instance_power`` by group: clock

@@ -1,8 +1,3 @@
-# the slice's clock latency: early and late arrival of the rising clock at the
-# registers' clock pins and at the SRAMs' clock pins, min/mean/max, in ps.
-# Sourced by slice_hold_repair.tcl (FF, same session); run alone by the router
-# with LATENCY_CORNER, NETLIST, SPEF, SDC and LATENCY_REPORT set (e.g. at SS).
-
 proc latency_fail {message} {
   puts "FAIL slice clock latency: $message"
   exit 1

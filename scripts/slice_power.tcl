@@ -1,8 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] .. flow lib kit.tcl]
 
-# the slice's power at TT from a simulation's activity, summed by instance into
-# four groups: clock network, registers, combinational logic, SRAM macros
-
 proc fail {message} {
   puts "FAIL slice power: $message"
   exit 1
