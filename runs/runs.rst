@@ -313,6 +313,17 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 2,858.9
      - 17,220 (342 spare)
+   * - `r20 <r20_release_clean.rst>`_
+     - all ten configurations, ``eca_top`` recovery shown
+     - clean clone, all six revisions rebuilt, release sign-off of all ten
+       configurations
+     - +0.118
+     - 0
+     - +0.0068 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,858.9
+     - 17,220 (342 spare)
 
 Cell count
 ----------
