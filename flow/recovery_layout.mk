@@ -138,7 +138,7 @@ RECOVERY_TOP_TREE_ENV = SDC=$(SDC_eca_top) SLICE_LATENCY=$(RECOVERY_SLICE_VIEWS)
   SLICE_LEF=$(RECOVERY_SLICE_VIEWS)/eca_slice.lef SLICE_LIB_SLOW=$(RECOVERY_SLICE_VIEWS)/eca_slice_slow.lib \
   SLICE_LIB_FAST=$(RECOVERY_SLICE_VIEWS)/eca_slice_fast.lib
 
-.PHONY: recovery-layout floorplan-eca_top_recovery place-eca_top_recovery cts-eca_top_recovery route-eca_top_recovery hold-eca_top_recovery \
+.PHONY: recovery-layout floorplan-eca_top_recovery place-eca_top_recovery cts-eca_top_recovery route-eca_top_recovery loop-eca_top_recovery hold-eca_top_recovery \
   final-eca_top_recovery
 
 # one stage of the recovery top: its name, the script, the stage it starts from and its environment
@@ -186,12 +186,21 @@ $(RECOVERY_TOP)/route/eca_top.odb: $(RECOVERY_TOP)/route/key
 
 $(RECOVERY_TOP)/route/eca_top.def: $(RECOVERY_TOP)/route/eca_top.odb ;
 
-# hold at FF once more, with that corner alone loaded
-$(RECOVERY_TOP)/hold/key: $(RECOVERY_TOP)/route/eca_top.odb FORCE
-	$(call write_key,$(RECOVERY_TOP)/route/key $(RECOVERY_TOP_FLOW) flow/eca_top/eco.tcl flow/eca_top/recovery_hold.tcl)
+# the grant loop's cells in their fast flavour, at SS with that corner alone loaded
+$(RECOVERY_TOP)/loop/key: $(RECOVERY_TOP)/route/eca_top.odb FORCE
+	$(call write_key,$(RECOVERY_TOP)/route/key $(RECOVERY_TOP_FLOW) flow/eca_top/eco.tcl flow/eca_top/recovery_loop.tcl)
+
+$(RECOVERY_TOP)/loop/eca_top.odb: $(RECOVERY_TOP)/loop/key
+	$(call recovery_top_stage,loop,recovery_loop,route,SDC=$(SDC_eca_top) SLICE_LEF=$(RECOVERY_SLICE_VIEWS)/eca_slice.lef \
+	  SLICE_LIB=$(RECOVERY_SLICE_VIEWS)/eca_slice_slow.lib)
+
+# hold at FF once more, with that corner alone loaded; the functional mode's
+# session first takes out the repair buffers that the routed layout does not need
+$(RECOVERY_TOP)/hold/key: $(RECOVERY_TOP)/loop/eca_top.odb FORCE
+	$(call write_key,$(RECOVERY_TOP)/loop/key $(RECOVERY_TOP_FLOW) flow/eca_top/eco.tcl flow/eca_top/recovery_hold.tcl)
 
 $(RECOVERY_TOP)/hold/eca_top.odb: $(RECOVERY_TOP)/hold/key
-	$(call recovery_top_stage,hold,recovery_hold,route,SDC=$(SDC_eca_top) SLICE_LEF=$(RECOVERY_SLICE_VIEWS)/eca_slice.lef \
+	$(call recovery_top_stage,hold,recovery_hold,loop,TRIM_REPAIR=1 SDC=$(SDC_eca_top) SLICE_LEF=$(RECOVERY_SLICE_VIEWS)/eca_slice.lef \
 	  SLICE_LIB=$(RECOVERY_SLICE_VIEWS)/eca_slice_fast.lib)
 
 # and in the shift mode, whose scan inputs reach the scan muxes of the
@@ -231,6 +240,7 @@ floorplan-eca_top_recovery: $(RECOVERY_TOP)/floorplan/eca_top.odb
 place-eca_top_recovery: $(RECOVERY_TOP)/place/eca_top.odb
 cts-eca_top_recovery: $(RECOVERY_TOP)/cts/eca_top.odb
 route-eca_top_recovery: $(RECOVERY_TOP)/route/eca_top.odb
+loop-eca_top_recovery: $(RECOVERY_TOP)/loop/eca_top.odb
 hold-eca_top_recovery: $(RECOVERY_TOP)/shift_hold/eca_top.odb
 final-eca_top_recovery: $(RECOVERY_TOP)/final/eca_top.odb $(RECOVERY_TOP)/final/eca_top.gds
 

@@ -308,3 +308,193 @@ proc repair_routed_to_aim {route_options} {
   detailed_route {*}$route_options
   return [detailed_route_num_drvs]
 }
+
+# The grant loop's paths run from the queue's head register through the
+# comparison and the free-count adders into the free counts, about 1,030 ps of
+# logic at SS on RVT and LVT cells of the smallest drive. Its target is 200 ps
+# of setup at SS, against the top's 90 ps, and the repair, which aims at the
+# top's margin, leaves it near 106 ps. The cells on the loop's paths below the
+# aim take their SLVT flavour. The flavours share one footprint and one set of
+# pins, so the routed wires stay as they are.
+set grant_loop_aim 215
+
+proc grant_loop_registers {} {
+  set registers {}
+  foreach cell [all_registers] {
+    set name [get_full_name $cell]
+    if {[string match u_grant_loop.* $name] || [string match u_res_queue.head_* $name]} {
+      lappend registers $cell
+    }
+  }
+  if {[llength $registers] == 0} {
+    fail "no register of the grant loop"
+  }
+  return $registers
+}
+
+proc grant_loop_slack {registers} {
+  set path [find_timing_paths -path_delay max -from $registers -to $registers -group_path_count 1 -sort_by_slack]
+  if {[llength $path] == 0} {
+    fail "no path of the grant loop"
+  }
+  return [get_property $path slack]
+}
+
+proc speed_up_grant_loop {aim} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set registers [grant_loop_registers]
+  set start [grant_loop_slack $registers]
+  set swapped [dict create]
+  for {set round 0} {$round < 8} {incr round} {
+    set paths [find_timing_paths -path_delay max -from $registers -to $registers -group_path_count 1000 \
+      -endpoint_path_count 8 -slack_max $aim -sort_by_slack]
+    set changed 0
+    foreach path $paths {
+      foreach point [get_property $path points] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match hold* [$inst getName]]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF|ICG|BUF|HB)} $master] || ![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+          continue
+        }
+        set fast [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$fast eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $fast
+        dict set swapped [$inst getName] $master
+        incr changed
+      }
+    }
+    if {$changed == 0} {
+      break
+    }
+  }
+  set end [grant_loop_slack $registers]
+  puts [format "loop: %d cells to SLVT, grant loop %+.1f to %+.1f ps at SS against the aim of %+.1f ps" \
+    [dict size $swapped] $start $end $aim]
+  return [dict size $swapped]
+}
+
+# Cells of the same data path: the hold repair's buffers found from a cell's
+# output forward and from its input back, through logic, up to registers,
+# ports and the slices.
+proc data_cone {inst direction depth} {
+  set found {}
+  set front [list $inst]
+  for {set level 0} {$level < $depth && [llength $front] > 0} {incr level} {
+    set next {}
+    foreach current $front {
+      foreach iterm [$current getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        if {$direction eq "forward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+          continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $current || ($direction eq "forward" ? ![$other isInputSignal] : ![$other isOutputSignal])} {
+            continue
+          }
+          set master [$neighbour getMaster]
+          if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
+            continue
+          }
+          lappend found [$neighbour getName]
+          lappend next $neighbour
+        }
+      }
+    }
+    set front $next
+  }
+  return [lsort -unique $found]
+}
+
+# A repair buffer placed on the tree's or the global route's estimate can
+# stand where the routed layout no longer needs it. Timed on extracted wires
+# at FF, a buffer whose hold slack less its own delay still meets the aim
+# with a picosecond to spare goes. Buffers on one path share that path's
+# slack, so each removal takes its delay from the margin of every other
+# buffer ahead of or behind it. The nets that lose a buffer are returned.
+proc trim_repair_buffers {aim} {
+  set block [ord::get_db_block]
+  set margins [dict create]
+  set delays [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^hold[0-9]+$} $name]} {
+      continue
+    }
+    set slack [get_property [get_pins $name/Y] slack_min]
+    set delay ""
+    foreach edge {rise fall} {
+      set in [get_property [get_pins $name/A] arrival_min_$edge]
+      set out [get_property [get_pins $name/Y] arrival_min_$edge]
+      if {[string is double -strict $in] && [string is double -strict $out]} {
+        set value [expr {$out - $in}]
+        if {$delay eq "" || $value > $delay} {
+          set delay $value
+        }
+      }
+    }
+    if {![string is double -strict $slack] || $delay eq ""} {
+      continue
+    }
+    dict set margins $name [expr {$slack - $aim - 1.0}]
+    dict set delays $name $delay
+  }
+  set order [lsort -real -decreasing -stride 2 -index 1 $margins]
+  set nets {}
+  set removed 0
+  foreach {name ignored} $order {
+    set margin [dict get $margins $name]
+    set delay [dict get $delays $name]
+    if {$margin < $delay} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set related [concat [data_cone $inst forward 24] [data_cone $inst backward 24]]
+    foreach other $related {
+      if {[dict exists $margins $other]} {
+        dict set margins $other [expr {[dict get $margins $other] - $delay}]
+      }
+    }
+    dict unset margins $name
+    lappend nets [[[$inst findITerm A] getNet] getName]
+    remove_delay_cell $inst
+    incr removed
+  }
+  puts "hold: $removed of [dict size $delays] repair buffers removed where the routed layout meets the aim without them"
+  return $nets
+}
+
+# the given nets and those of cells changed or moved since the given states
+# lose their wires, so that the router takes them anew
+proc reroute_nets {before nets} {
+  set touched 0
+  foreach name [lsort -unique $nets] {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+      }
+    }
+  }
+  return $touched
+}

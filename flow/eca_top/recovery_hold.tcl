@@ -23,6 +23,31 @@ report_to before {report_worst_slack -min; report_worst_slack -max}
 remove_fillers
 set route_options [list -output_drc $stage_dir/drc.rpt -droute_end_iter $route_iterations \
   -droute_time_limit $route_time_limit -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1]
+
+# In the functional mode's session, repair buffers that the routed layout no
+# longer needs go first, and their nets are routed and extracted again before
+# the repair times them. The shift mode's session then repairs what that mode
+# alone needs.
+if {[info exists ::env(TRIM_REPAIR)] && $::env(TRIM_REPAIR)} {
+  set before [instance_states]
+  global_route -start_incremental
+  set nets [trim_repair_buffers $hold_margin]
+  detailed_placement
+  set touched [reroute_nets $before $nets]
+  puts "route: $touched nets routed anew after the trim"
+  global_route -end_incremental
+  detailed_route {*}$route_options
+  if {[detailed_route_num_drvs] > 0} {
+    detailed_route {*}$route_options
+  }
+  if {[detailed_route_num_drvs] > 0} {
+    write_db $stage_dir/failed.odb
+    fail "detailed route left [detailed_route_num_drvs] violations after the trim"
+  }
+  extract_as_signoff $stage_dir {}
+  report_to trimmed {report_worst_slack -min; report_worst_slack -max}
+}
+
 set before [instance_states]
 global_route -start_incremental
 refit_delay_cells $hold_margin
