@@ -158,19 +158,19 @@ eca_top_recovery,bench_reserve_off_workload_end_ns,5724
 eca_top_recovery,bench_reserve_off_workload_start_ns,3705
 eca_top_recovery,bench_workload_end_ns,2574
 eca_top_recovery,bench_workload_start_ns,559
-eca_top_recovery,cell_area_um2,2858.92
+eca_top_recovery,cell_area_um2,2856.25
 eca_top_recovery,core_area_um2,121634
 eca_top_recovery,die_area_um2,122886
 eca_top_recovery,excepted_endpoints,966
 eca_top_recovery,exceptions,12
-eca_top_recovery,hold_slack_ns,0.006775
+eca_top_recovery,hold_slack_ns,0.006641
 eca_top_recovery,max_delays_ns,6.25
 eca_top_recovery,period_ns,1.25
-eca_top_recovery,power_mw,219.576
-eca_top_recovery,setup_slack_ns,0.118138
+eca_top_recovery,power_mw,219.571
+eca_top_recovery,setup_slack_ns,0.177384
 eca_top_recovery,synth_cells,10607
 eca_top_recovery,timed_endpoints,27258
-eca_top_recovery,wire_length_um,401594
+eca_top_recovery,wire_length_um,401596
 eca_top_respin,bench_credit_latency_cycles,4
 eca_top_respin,bench_cycles,5012
 eca_top_respin,bench_drain_rate_pct,100
