@@ -324,6 +324,16 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 2,858.9
      - 17,220 (342 spare)
+   * - `r21 <r21_recovery_loop_hold.rst>`_ (T13)
+     - ``eca_top`` recovery
+     - route, loop and hold stages, sign-off
+     - +0.177
+     - 0
+     - +0.0066 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,856.3
+     - 17,187 (342 spare)
 
 Cell count
 ----------
@@ -401,3 +411,9 @@ the routed databases of runs r02 and r03, and of runs r05 and r08.
      -
      -
      - 192,558, and 2,166 spare (8 x 228 + 342)
+   * - routed, recovery revision (r21), spare cells apart
+     -
+     - 21,960 and 16,845
+     -
+     -
+     - 192,525, and 2,166 spare (8 x 228 + 342)
