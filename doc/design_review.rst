@@ -439,8 +439,10 @@ fixes are below. The figures of the trials are those of run r19.
        misses (``res_data``, ``csr_*``, the credit inputs), stepped down or
        removed on extracted wires where the routed layout meets the aim
        without it, and the balance at both corners with the slices
-       slightly early. The record gives the count by class. The top holds
-       226 cells, and the target stays open.
+       slightly early. The record gives the count by class. Run r19 held
+       226 cells. Since run r21 the FF hold stage also removes repair
+       buffers that the routed layout meets the aim without, and the top
+       holds 193 cells.
      - ``check-hold-repair-recovery``
    * - RC-5
      - Nothing in the plan raised the grant loop to +200 ps. The head
@@ -450,8 +452,10 @@ fixes are below. The figures of the trials are those of run r19.
      - Accepted. Gated branches are compared on the extracted wires with
        the registers that they feed, and upsized where late, which gained
        under 1 ps here. Moving the gate there, and keeping the head
-       register in the band, failed (run r19), so the grant loop stays
-       open at +106.5 ps.
+       register in the band, failed (run r19), at +106.5 ps. Run r21
+       found the data path to be the larger part (1,032 ps at SS on cells
+       of the smallest drive), and a stage after routing gives the loop's
+       cells their SLVT flavour: +266.1 ps flat.
      - ``check-grant-loop-recovery`` and ``check-grant-loop-bad``
    * - RC-6
      - The slice's aim of 6 ps left out the 2 to 4 ps by which the base

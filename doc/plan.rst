@@ -1295,14 +1295,47 @@ load has no extracted wire until it is routed again.
 
 The grant loop's head register is the reservation queue's ``head_*``
 registers behind ``u_head_gate``. The placer spreads them down the channel
-between slices 3 and 4, towards the reservation port, over 175 um, so their
-gated branch runs the length of the channel and comes about 90 ps (late
-arrival) after the free counts' early arrival at SS, and their paths into
-the loop cross the channel. Kept in the band above the channel, beside the
-loop, they sent their entries' wires up the channel instead, and global
-routing overflowed on 92 edges there (run r19). The recovery therefore
-keeps the respin's placement of the queue, and the grant loop's +200 ps
-stays open with its best figure (run r19).
+between slices 3 and 4, towards the reservation port, over 175 um. Kept in
+the band above the channel, beside the loop, they sent their entries' wires
+up the channel instead, and global routing overflowed on 92 edges there
+(run r19), so the recovery keeps the respin's placement of the queue.
+
+Grant loop
+~~~~~~~~~~
+
+The loop's worst path runs from the head register's ``head_compare``
+through the compare, the mask and a chain of five full adders into a free
+count. On run r19's layout its launch came 95.6 ps (late) after its
+capture (early) at SS, but 39.2 ps of that is clock reconvergence
+pessimism that the report gives back: past their common tree point the
+head register's gated branch is about 34 ps longer than the free count's,
+and the 5% derates add 23 ps. The larger part is the data path, 1,032 ps
+at SS through 26 cells, nearly all of the smallest drive in the RVT and
+LVT flavours, which the repair leaves alone because it aims at the top's
+setup margin of 100 ps.
+
+The recovery top therefore has a ``loop`` stage after routing. With the
+slow corner alone loaded and the wires extracted as sign-off extracts them,
+the cells on the loop's paths below +215 ps (the target and 15 ps) take
+their SLVT flavour, round by round, leaving out clock cells, registers,
+buffers and hold-repair cells. The flavours share a footprint and pin
+shapes, so no wire changes. On run r21 this took 144 cells and the loop
+from +106.4 to +265.3 ps; flat timing read +266.1 ps, and the top's SLVT
+share rose from 2.84% to 3.68%.
+
+Hold-repair buffers on the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's repair buffers are placed on the tree stage's placement wires and
+on the global routes. On the extracted wires some are no longer needed: on
+run r19's final layout, 34 of 113 had a hold slack at FF at their output,
+less their own delay, at least 1 ps above the aim in both modes. The
+functional mode's FF hold stage therefore first removes such buffers, the
+largest margin first, taking each removed buffer's delay from the margin of
+every repair buffer ahead of or behind it on its data paths, routes the
+changed nets and extracts again, and only then runs its repair. On run r21
+it removed 33; the repair added 2 back and the shift mode's stage 1, and
+the top holds 193 hold-repair cells against its target of 200.
 
 The reservation queue's entries take ``res_data`` with a minimum input
 delay of zero, like the slice's inputs from the band, so the same fix
