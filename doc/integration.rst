@@ -420,15 +420,16 @@ corners, with cell pads and stretch pads behind the root. The slices' chains hol
 1,642 and 1,644 and were straight. The top's chains 32 to 34 keep the respin's lengths (2,106, 2,106 and 63
 flops), and every chain's order is new, so test patterns come from the
 recovery's netlists. The top's netlist holds 144 cells of the grant loop
-in the SLVT flavour (3.68% of the top's cells are SLVT), so its leakage
-grows with temperature faster than the respin's; sign-off's power at the
-workload read 219.57 mW, as before (run r21).
+in the SLVT flavour (3.68% of the top's cells are SLVT), which leak more
+than the RVT and LVT cells they replace; sign-off's power at the workload
+read 219.57 mW, as before, since the 33 repair buffers removed in the same
+run weigh as much (run r21).
 
 Each level's Liberty views are written one corner a session, from
 constraints without the port drivers, since with several corners loaded a
 fast view takes the slow corner's clock-to-output. The recovery slice's
-fast view gives clock-to-output arcs of 172 to 365 ps against 323 to
-764 ps in its slow view.
+fast view gives clock-to-output delays of about 170 to 365 ps over its
+tables' first rows, against about 310 to 765 ps in its slow view.
 
 The recovery's views are built by ``make handoff-recovery`` and sit in
 ``build/handoff/recovery``. Its SPEF files, at both levels, are one
