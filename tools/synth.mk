@@ -16,16 +16,18 @@ SYNTH_SOURCES_eca_top_eco = $(SYNTH_SOURCES_eca_slice_eco) $(wildcard $(ECO_SRC)
 SYNTH_SOURCES_eca_top_metal = $(METAL_SRC)/rtl/pkg/eca_pkg.sv $(wildcard $(METAL_SRC)/rtl/common/*.sv) \
   $(wildcard $(METAL_SRC)/rtl/slice/*.sv) $(wildcard $(METAL_SRC)/rtl/top/*.sv)
 
-# the top reads the slice's slow view once the slice has one, and keeps it
-# a black box until then
+# each top reads its slice's slow view; the view is a prerequisite of the
+# synthesis key, so that the netlist does not depend on which targets were
+# built before it (a top synthesized while its slice view was still missing
+# kept the slice a black box and came out different)
 SLICE_SLOW_LIB = build/eca_slice/views/eca_slice_slow.lib
 SYNTH_MACRO_LIB_eca_slice = -
-SYNTH_MACRO_LIB_eca_top = $(if $(wildcard $(SLICE_SLOW_LIB)),$(SLICE_SLOW_LIB),-)
+SYNTH_MACRO_LIB_eca_top = $(SLICE_SLOW_LIB)
 ECO_SLICE_SLOW_LIB = build/eca_slice_eco/views/eca_slice_slow.lib
 SYNTH_MACRO_LIB_eca_slice_eco = -
-SYNTH_MACRO_LIB_eca_top_eco = $(if $(wildcard $(ECO_SLICE_SLOW_LIB)),$(ECO_SLICE_SLOW_LIB),-)
+SYNTH_MACRO_LIB_eca_top_eco = $(ECO_SLICE_SLOW_LIB)
 SPARE_SLICE_SLOW_LIB = build/eca_slice_spare/views/eca_slice_slow.lib
-SYNTH_MACRO_LIB_eca_top_metal = $(if $(wildcard $(SPARE_SLICE_SLOW_LIB)),$(SPARE_SLICE_SLOW_LIB),-)
+SYNTH_MACRO_LIB_eca_top_metal = $(SPARE_SLICE_SLOW_LIB)
 
 # gatesyn runs again when the content of its inputs changes, not their dates
 define synth_rules
@@ -54,6 +56,10 @@ $(eval $(call synth_rules,eca_top_metal,eca_top))
 
 build/eca_slice_eco/synth/key build/eca_top_eco/synth/key: $(ECO_SRC)/applied
 build/eca_top_metal/synth/key: $(METAL_SRC)/applied
+
+build/eca_top/synth/key: $(SLICE_SLOW_LIB)
+build/eca_top_eco/synth/key: $(ECO_SLICE_SLOW_LIB)
+build/eca_top_metal/synth/key: $(SPARE_SLICE_SLOW_LIB)
 
 synth: synth-eca_slice synth-eca_top
 
