@@ -345,6 +345,17 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 2,856.3
      - 17,187 (342 spare)
+   * - `r23 <r23_release_clean.rst>`_
+     - all ten configurations, ``eca_top`` recovery shown
+     - clean clone, all six revisions rebuilt, release sign-off of all ten
+       configurations; recovery targets alone rebuilt in a second clone
+     - +0.177
+     - 0
+     - +0.0066 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,856.3
+     - 17,187 (342 spare)
 
 Cell count
 ----------
