@@ -194,7 +194,8 @@ include scripts/recovery_checks.mk
 # lands in its default folder, which the level above it reads
 SIGNOFF_FLAGS ?=
 signoff: final-eca_slice views-eca_slice final-eca_top eco-src eco-layout synth-eca_slice_eco synth-eca_top_eco \
-  metal-src spare-layout metal-layout synth-eca_top_metal respin-layout recovery-slice recovery-layout
+  metal-src spare-layout metal-layout synth-eca_top_metal respin-layout recovery-slice recovery-layout \
+  reset-src synth-eca_top_reset synth-eca_top_metal_reset
 	@status=0; \
 	signoff run signoff/eca_slice.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/eca_top.toml $(SIGNOFF_FLAGS) || status=1; \

@@ -77,9 +77,11 @@ set_output_delay {*}$reg_outside -max $scan_budget [get_ports {scan_out[34]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[34]}]
 
 # asynchronous resets
-# Each reset pin asserts without a clock and is released through a
-# synchroniser in its own domain, so the pin needs no hold check, only a
-# bound of one period of its domain's clock to every register it reaches.
+# Each reset pin goes only to the first stage of a two-flop synchroniser in
+# its own domain, which takes its fall and its rise alike, so the pin needs no
+# hold check, only a bound of one period of its domain's clock. In shift mode
+# test_mode passes the pin straight to every register's reset, and the same
+# bound holds there.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports reg_rst_n]

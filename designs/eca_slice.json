@@ -1,20 +1,20 @@
 {
   "top": "eca_slice",
   "files": [
-    "rtl/pkg/eca_pkg.sv",
-    "rtl/common/eca_clock_gate.sv",
-    "rtl/common/eca_reset_sync.sv",
-    "rtl/common/eca_slot_ram.sv",
-    "rtl/common/eca_sync2.sv",
-    "rtl/slice/eca_credit.sv",
-    "rtl/slice/eca_mix.sv",
-    "rtl/slice/eca_pack.sv",
-    "rtl/slice/eca_readout.sv",
-    "rtl/slice/eca_slot_lists.sv",
-    "rtl/slice/eca_slot_meta.sv",
-    "rtl/slice/eca_slot_queue.sv",
-    "rtl/slice/eca_tag_count.sv",
-    "rtl/slice/eca_slice.sv"
+    "build/reset/src/rtl/pkg/eca_pkg.sv",
+    "build/reset/src/rtl/common/eca_clock_gate.sv",
+    "build/reset/src/rtl/common/eca_reset_sync.sv",
+    "build/reset/src/rtl/common/eca_slot_ram.sv",
+    "build/reset/src/rtl/common/eca_sync2.sv",
+    "build/reset/src/rtl/slice/eca_credit.sv",
+    "build/reset/src/rtl/slice/eca_mix.sv",
+    "build/reset/src/rtl/slice/eca_pack.sv",
+    "build/reset/src/rtl/slice/eca_readout.sv",
+    "build/reset/src/rtl/slice/eca_slot_lists.sv",
+    "build/reset/src/rtl/slice/eca_slot_meta.sv",
+    "build/reset/src/rtl/slice/eca_slot_queue.sv",
+    "build/reset/src/rtl/slice/eca_tag_count.sv",
+    "build/reset/src/rtl/slice/eca_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -24,14 +24,14 @@
   "bench": {
     "top": "eca_tb",
     "files": [
-      "rtl/top/eca_csr_front.sv",
-      "rtl/top/eca_csr_regs.sv",
-      "rtl/top/eca_export_fanout.sv",
-      "rtl/top/eca_grant_loop.sv",
-      "rtl/top/eca_landing_merge.sv",
-      "rtl/top/eca_res_queue.sv",
-      "rtl/top/eca_retire_tracker.sv",
-      "rtl/top/eca_top.sv",
+      "build/reset/src/rtl/top/eca_csr_front.sv",
+      "build/reset/src/rtl/top/eca_csr_regs.sv",
+      "build/reset/src/rtl/top/eca_export_fanout.sv",
+      "build/reset/src/rtl/top/eca_grant_loop.sv",
+      "build/reset/src/rtl/top/eca_landing_merge.sv",
+      "build/reset/src/rtl/top/eca_res_queue.sv",
+      "build/reset/src/rtl/top/eca_retire_tracker.sv",
+      "build/reset/src/rtl/top/eca_top.sv",
       "model/eca_model.sv",
       "tb/eca_tb_pkg.sv",
       "tb/eca_tb.sv"

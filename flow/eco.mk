@@ -4,8 +4,9 @@ ECO_SRC := build/eco/src
 ECO_TREES := rtl model tb sim
 ECO_BENCH_DIR := build/eco/bench
 
-# the RTL patches first, then the model's, then the testbench's
-ECO_PATCHES = eco/grant_reserve.patch eco/credit_error.patch eco/model_grant_reserve.patch \
+# the reset mend first, then the RTL patches, then the model's, then the testbench's
+RESET_PATCHES = eco/reset_sync.patch
+ECO_PATCHES = $(RESET_PATCHES) eco/grant_reserve.patch eco/credit_error.patch eco/model_grant_reserve.patch \
   $(sort $(wildcard eco/bench*.patch))
 
 # taps of the layout netlists carry no logic
@@ -14,6 +15,31 @@ EQ_IGNORED_CELLS_eca_top_eco = TAPCELL_ASAP7_75t_R
 
 ECO_BENCH_RUNS ?= workload.1 grant.1 credit.1 core_reset.1 reg_reset.1 errors.1 registers.1 stall.1 \
   slots.1 random.1 random.2 eco.1
+
+# base revision with the reset mend: its own patched copy of the sources
+RESET_SRC := build/reset/src
+RESET_BENCH_DIR := build/reset/bench
+
+$(RESET_SRC)/key: FORCE
+	$(call write_key,$(RESET_PATCHES) $(shell find $(ECO_TREES) -type f))
+
+$(RESET_SRC)/applied: $(RESET_SRC)/key
+	@rm -f $@
+	rm -rf $(addprefix $(RESET_SRC)/,$(ECO_TREES))
+	cp -r $(ECO_TREES) $(RESET_SRC)/
+	@for patch in $(RESET_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(RESET_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$patch > $(RESET_SRC)/patch.log 2>&1 || { cat $(RESET_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+reset-src: $(RESET_SRC)/applied
+
+bench-reset: $(RESET_SRC)/applied
+	$(MAKE) --no-print-directory -C $(RESET_SRC) -f $(CURDIR)/tools/sim.mk bench BENCH_DIR=$(abspath $(RESET_BENCH_DIR))
+
+.PHONY: reset-src bench-reset
 
 # patched copy of the sources
 $(ECO_SRC)/key: FORCE
@@ -66,6 +92,25 @@ $(METAL_SRC)/applied: $(METAL_SRC)/key
 	@touch $@
 
 metal-src: $(METAL_SRC)/applied
+
+# the metal revision's RTL without the reset mend, from which the respin and
+# recovery tops were laid out before the mend was made on their routed layouts
+METAL_FROZEN_SRC := build/metal/frozen
+METAL_FROZEN_PATCHES = eco/grant_reserve.patch eco/credit_error.patch eco/metal/reserve_off.patch
+
+$(METAL_FROZEN_SRC)/key: FORCE
+	$(call write_key,$(METAL_FROZEN_PATCHES) $(shell find rtl -type f))
+
+$(METAL_FROZEN_SRC)/applied: $(METAL_FROZEN_SRC)/key
+	@rm -f $@
+	rm -rf $(METAL_FROZEN_SRC)/rtl
+	cp -r rtl $(METAL_FROZEN_SRC)/
+	@for patch in $(METAL_FROZEN_PATCHES); do \
+	  echo "patch $$patch"; \
+	  patch -d $(METAL_FROZEN_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    < $$patch > $(METAL_FROZEN_SRC)/patch.log 2>&1 || { cat $(METAL_FROZEN_SRC)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
 
 bench-metal: $(METAL_SRC)/applied
 	$(MAKE) --no-print-directory -C $(METAL_SRC) -f $(CURDIR)/tools/sim.mk bench \

@@ -221,11 +221,18 @@ $(RECOVERY_TOP)/spare/key: $(RECOVERY_TOP)/shift_hold/eca_top.odb FORCE
 $(RECOVERY_TOP)/spare/eca_top.odb: $(RECOVERY_TOP)/spare/key
 	$(call recovery_top_stage,spare,spare,,START_DEF=$(RECOVERY_TOP)/shift_hold/eca_top.def $(RECOVERY_TOP_ENV) $(RECOVERY_TOP_TREE_ENV))
 
-$(RECOVERY_TOP)/final/key: $(RECOVERY_TOP)/spare/eca_top.odb FORCE
-	$(call write_key,$(RECOVERY_TOP)/spare/key $(RECOVERY_TOP_FLOW) flow/eca_top/recovery_final.tcl)
+# the reset mend, rewired in metal on the routed top
+$(RECOVERY_TOP)/reset/key: $(RECOVERY_TOP)/spare/eca_top.odb FORCE
+	$(call write_key,$(RECOVERY_TOP)/spare/key $(TOP_FLOW) flow/eco/eco.tcl flow/eca_top/reset_sync.tcl)
+
+$(RECOVERY_TOP)/reset/eca_top.odb: $(RECOVERY_TOP)/reset/key
+	$(call recovery_top_stage,reset,reset_sync,spare,$(RECOVERY_TOP_TREE_ENV))
+
+$(RECOVERY_TOP)/final/key: $(RECOVERY_TOP)/reset/eca_top.odb FORCE
+	$(call write_key,$(RECOVERY_TOP)/reset/key $(RECOVERY_TOP_FLOW) flow/eca_top/recovery_final.tcl)
 
 $(RECOVERY_TOP)/final/eca_top.odb: $(RECOVERY_TOP)/final/key
-	$(call recovery_top_stage,final,recovery_final,spare,$(RECOVERY_TOP_TREE_ENV))
+	$(call recovery_top_stage,final,recovery_final,reset,$(RECOVERY_TOP_TREE_ENV))
 
 $(RECOVERY_TOP)/final/eca_top.def $(RECOVERY_TOP)/final/eca_top.v: $(RECOVERY_TOP)/final/eca_top.odb ;
 

@@ -82,11 +82,18 @@ $(RESPIN_TOP)/spare/key: $(RESPIN_TOP)/shift_hold/eca_top.odb FORCE
 $(RESPIN_TOP)/spare/eca_top.odb: $(RESPIN_TOP)/spare/key
 	$(call respin_stage,spare,spare,,START_DEF=$(RESPIN_TOP)/shift_hold/eca_top.def $(RESPIN_ENV) $(RESPIN_TREE_ENV))
 
-$(RESPIN_TOP)/final/key: $(RESPIN_TOP)/spare/eca_top.odb FORCE
-	$(call write_key,$(RESPIN_TOP)/spare/key $(RESPIN_FLOW) flow/eca_top/respin_final.tcl)
+# the reset mend, rewired in metal on the routed top
+$(RESPIN_TOP)/reset/key: $(RESPIN_TOP)/spare/eca_top.odb FORCE
+	$(call write_key,$(RESPIN_TOP)/spare/key $(TOP_FLOW) flow/eco/eco.tcl flow/eca_top/reset_sync.tcl)
+
+$(RESPIN_TOP)/reset/eca_top.odb: $(RESPIN_TOP)/reset/key
+	$(call respin_stage,reset,reset_sync,spare,$(RESPIN_TREE_ENV))
+
+$(RESPIN_TOP)/final/key: $(RESPIN_TOP)/reset/eca_top.odb FORCE
+	$(call write_key,$(RESPIN_TOP)/reset/key $(RESPIN_FLOW) flow/eca_top/respin_final.tcl)
 
 $(RESPIN_TOP)/final/eca_top.odb: $(RESPIN_TOP)/final/key
-	$(call respin_stage,final,respin_final,spare,$(RESPIN_TREE_ENV))
+	$(call respin_stage,final,respin_final,reset,$(RESPIN_TREE_ENV))
 
 $(RESPIN_TOP)/final/eca_top.def $(RESPIN_TOP)/final/eca_top.v: $(RESPIN_TOP)/final/eca_top.odb ;
 

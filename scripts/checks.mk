@@ -25,7 +25,9 @@ SCAN_BOX_eca_top = --box $(CHECK_NETLIST_eca_slice)
 SCAN_MODELS_eca_slice = sim/fakeregfile_128x64.sv
 SCAN_MODELS_eca_top =
 
-XSTATE_FILES = $(SIM_RTL_FILES) tb/eca_xcheck_tb.sv
+# the base revision is delivered with the reset mend, so its copy is simulated
+XSTATE_FILES = $(patsubst rtl/%,$(RESET_SRC)/rtl/%,$(filter rtl/%,$(SIM_RTL_FILES))) $(filter-out rtl/%,$(SIM_RTL_FILES)) \
+  $(RESET_SRC)/tb/eca_xcheck_tb.sv
 BAD_DIR := $(CHECKS_DIR)/bad
 
 .PHONY: checks checks-bad check-flat-timing check-flat-timing-eco report-hold-endpoints check-flat-timing-bad check-slvt check-scan check-utilization check-channels check-ir-sum \
@@ -110,14 +112,14 @@ xstate_command = test -n "$(SIM_RTL_FILES)" || { echo "FAIL x after reset eca_to
 	  grep -v '^XCHECK' $(1)/sim.log | tail -5; echo "FAIL x after reset eca_top: $${figures:-no summary}, exit $$status"; exit 1; \
 	fi
 
-check-xstate:
+check-xstate: $(RESET_SRC)/applied
 	@$(call xstate_command,$(CHECKS_DIR)/xstate,$(XSTATE_FILES))
 
-check-xstate-bad: tests/cases/xstate_undriven.sed rtl/top/eca_top.sv
+check-xstate-bad: tests/cases/xstate_undriven.sed $(RESET_SRC)/applied
 	@mkdir -p $(BAD_DIR)/xstate-rtl
-	@sed -f $< rtl/top/eca_top.sv > $(BAD_DIR)/xstate-rtl/eca_top.sv
-	@! cmp -s rtl/top/eca_top.sv $(BAD_DIR)/xstate-rtl/eca_top.sv || { echo "the edit left eca_top.sv as it was"; exit 1; }
-	$(call expect_fail,( $(call xstate_command,$(BAD_DIR)/xstate,$(patsubst rtl/top/eca_top.sv,$(BAD_DIR)/xstate-rtl/eca_top.sv,$(XSTATE_FILES))) ),check-xstate,x after reset)
+	@sed -f $< $(RESET_SRC)/rtl/top/eca_top.sv > $(BAD_DIR)/xstate-rtl/eca_top.sv
+	@! cmp -s $(RESET_SRC)/rtl/top/eca_top.sv $(BAD_DIR)/xstate-rtl/eca_top.sv || { echo "the edit left eca_top.sv as it was"; exit 1; }
+	$(call expect_fail,( $(call xstate_command,$(BAD_DIR)/xstate,$(patsubst $(RESET_SRC)/rtl/top/eca_top.sv,$(BAD_DIR)/xstate-rtl/eca_top.sv,$(XSTATE_FILES))) ),check-xstate,x after reset)
 	@grep -q 'XCHECK unknown res_grant_err' $(BAD_DIR)/check-xstate.log || { echo "check-xstate missed the undriven res_grant_err"; exit 1; }
 
 # scan shift through every chain of a level

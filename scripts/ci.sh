@@ -67,6 +67,9 @@ ci_start=$SECONDS
 
 step tools make check-tools
 
+# the base revision's patched copy, which both levels' function checks read
+step reset-sources make reset-src
+
 # function checks of both levels in the background
 background slice-function signoff run signoff/eca_slice.toml --only lock,design,bench,coverage,mutants --out "$out/slice-function"
 slice_job=$!

@@ -5,7 +5,7 @@ design = "designs/eca_top.json"
 slice_views = "build/eca_slice/views"
 
 [files]
-synth = "build/eca_top/synth/eca_top.v"
+synth = "build/eca_top_reset/synth/eca_top.v"
 def = "build/eca_top/final/eca_top.def"
 gds = "build/eca_top/final/eca_top.gds"
 
@@ -60,12 +60,12 @@ scheme = "qualified"
 from = ["u_csr_regs.cross_rdata"]
 reason = "read word held on core_clk from before the acknowledge rises until the next request; the register side loads it only behind the synchronised acknowledge"
 
-# asynchronous resets
+# reset pins
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset pin asserts at once and is released through a two-stage synchroniser in its own clock domain"
+reason = "each reset pin goes only to the first stage of a two-flop synchroniser in its own clock domain, which takes the fall and the rise alike; every register behind it, the slices' reset stages included, takes the reset as a synchronous input at a clock edge"
 
 [[crossing]]
 scheme = "other"
@@ -104,6 +104,21 @@ load_ff = 5
 module = "eca_tag_count"
 text = ["rsv_addend = |(rsv_hit & take)"]
 reason = "A grant meets a kept beat of its own tag only if the tag was granted again before all its earlier beats were taken. The tracker frees an entry only after every landing of it, and a core reset clears these counts together with the tracker, so no input reaches this arm."
+
+# the reset mend, rewired in metal on the routed base top
+[frozen]
+start = "build/eca_top/route/eca_top.def"
+keep = ["outline", "pins", "pin_order", "placement", "clock_tree", "base_layers"]
+reason = "the reset mend moves the pin's level to the data input of each synchroniser stage and ties the clears, on the routed layout, with no cell added, removed, resized or moved"
+
+# the reset mend's own targets
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 # feed points under the chip's bumps, written by the power grid stage
 # (flow/eca_top/pdn.tcl, build/eca_top/pdn/power_sources.toml) from the M9 straps

@@ -5,7 +5,7 @@ design = "designs/eca_top_metal.json"
 slice_views = "build/eca_slice_recovery/views"
 
 [files]
-synth = "build/eca_top_metal/synth/eca_top.v"
+synth = "build/eca_top_metal_reset/synth/eca_top.v"
 def = "build/eca_top_recovery/final/eca_top.def"
 gds = "build/eca_top_recovery/final/eca_top.gds"
 
@@ -60,12 +60,12 @@ scheme = "qualified"
 from = ["u_csr_regs.cross_rdata"]
 reason = "read word held on core_clk from before the acknowledge rises until the next request; the register side loads it only behind the synchronised acknowledge"
 
-# asynchronous resets
+# reset pins
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset pin asserts at once and is released through a two-stage synchroniser in its own clock domain"
+reason = "each reset pin goes only to the first stage of a two-flop synchroniser in its own clock domain, which takes the fall and the rise alike; every register behind it, the slices' reset stages included, takes the reset as a synchronous input at a clock edge"
 
 [[crossing]]
 scheme = "other"

@@ -4,7 +4,7 @@ TOP_TIMING_VIEWS := $(SLICE_VIEWS)/eca_slice_slow.lib $(SLICE_VIEWS)/eca_slice_f
 TOP_ENV = SDC=$(SDC_eca_top) SLICE_LIB_SLOW=$(SLICE_VIEWS)/eca_slice_slow.lib SLICE_LIB_FAST=$(SLICE_VIEWS)/eca_slice_fast.lib
 SLICE_GDS := $(SLICE)/final/eca_slice.gds
 
-.PHONY: cts-eca_top route-eca_top final-eca_top gds-eca_top clock-levels-eca_top
+.PHONY: cts-eca_top route-eca_top reset-eca_top final-eca_top gds-eca_top clock-levels-eca_top
 
 # back end of the top, from its placement
 $(TOP)/cts/key: $(TOP)/place/eca_top.odb FORCE
@@ -19,11 +19,18 @@ $(TOP)/route/key: $(TOP)/cts/eca_top.odb FORCE
 $(TOP)/route/eca_top.odb: $(TOP)/route/key
 	$(call run_stage,eca_top,route,PREVIOUS_DB=$(TOP)/cts/eca_top.odb $(TOP_ENV),route)
 
-$(TOP)/final/key: $(TOP)/route/eca_top.odb FORCE
-	$(call write_key,$(TOP)/route/key $(TOP_FLOW) flow/eca_top/final.tcl)
+# the reset mend, rewired in metal on the routed top
+$(TOP)/reset/key: $(TOP)/route/eca_top.odb FORCE
+	$(call write_key,$(TOP)/route/key $(TOP_FLOW) flow/eco/eco.tcl flow/eca_top/reset_sync.tcl)
+
+$(TOP)/reset/eca_top.odb: $(TOP)/reset/key
+	$(call run_stage,eca_top,reset,PREVIOUS_DB=$(TOP)/route/eca_top.odb $(TOP_ENV),reset_sync)
+
+$(TOP)/final/key: $(TOP)/reset/eca_top.odb FORCE
+	$(call write_key,$(TOP)/reset/key $(TOP_FLOW) flow/eca_top/final.tcl)
 
 $(TOP)/final/eca_top.odb: $(TOP)/final/key
-	$(call run_stage,eca_top,final,PREVIOUS_DB=$(TOP)/route/eca_top.odb $(TOP_ENV),final)
+	$(call run_stage,eca_top,final,PREVIOUS_DB=$(TOP)/reset/eca_top.odb $(TOP_ENV),final)
 
 $(TOP)/final/eca_top.def $(TOP)/final/eca_top.v: $(TOP)/final/eca_top.odb ;
 
@@ -37,6 +44,7 @@ $(TOP)/final/eca_top.gds: $(TOP)/final/eca_top.def $(SLICE_GDS) $(SLICE_VIEWS)/e
 
 cts-eca_top: $(TOP)/cts/eca_top.odb
 route-eca_top: $(TOP)/route/eca_top.odb
+reset-eca_top: $(TOP)/reset/eca_top.odb
 final-eca_top: $(TOP)/final/eca_top.odb $(TOP)/final/eca_top.gds
 gds-eca_top: $(TOP)/final/eca_top.gds
 
