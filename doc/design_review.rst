@@ -134,6 +134,19 @@ it.
        crossing only when the synchronized acknowledge is low.
      - ``core_reset``: a core reset right after an acknowledge, then a
        read that must return its own data.
+   * - DR-14
+     - The reset synchronizers clear at once, so a pin's fall reaches every
+       register's synchronous reset at any phase of the clock. A fall
+       shortly before an edge reaches the slices' registers after that edge
+       at the slow corner, so ``bk_valid`` stays high a cycle into the
+       reset, and registers can sample the reset inside their setup window.
+     - high
+     - The synchronizers have no clear, and the fall passes their stages
+       as the rise does. The top takes the reset at the third or fourth
+       edge after the fall and each slice one edge later.
+     - The timed netlist simulation of reset assertion
+       (``make check-reset-timing``), and sign-off's crossings check,
+       whose entry for the reset pins takes them as synchronizer inputs.
 
 ECO revision
 ------------

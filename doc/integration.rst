@@ -63,12 +63,43 @@ Resets
 ------
 
 ``core_rst_n`` and ``reg_rst_n`` are active low and may be asserted and
-released at any time, for at least two cycles of their own clock. Each
-resets its own domain only. After a core reset the upstream must not send
-the first reservation until every beat of the waves granted before the
-reset has been sent, and the backends must discard the credits that they
-owe. The block's own ready signals hold off every transfer while either
-level of the core is in reset, so no other sequencing is needed.
+released at any time, asynchronously to either clock, for at least two
+cycles of their own clock. Each resets its own domain only, through a
+synchronizer in the block, so a reset acts a few edges after its pin falls
+and the block keeps working until then. In the table below the first
+rising edge of the domain's clock after the fall is the first, and the
+later of two edges applies when the fall meets the synchronizer's setup or
+hold window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Until the reset acts
+     - Reset acts at
+   * - upstream
+     - reservations and beats are accepted and reservations may be
+       answered
+     - third or fourth ``core_clk`` edge after ``core_rst_n`` falls:
+       ``res_ready``, ``exp_ready`` and ``res_grant`` are registered low
+   * - backends
+     - beats are read out and credits are taken
+     - fourth or fifth ``core_clk`` edge, one edge after the top: every
+       bit of ``bk_valid`` is registered low
+   * - register master
+     - accesses start and complete
+     - third or fourth ``reg_clk`` edge after ``reg_rst_n`` falls:
+       ``csr_ack`` is registered low. A core reset holds every access from
+       the top's edge on.
+
+What the core accepts up to and including the edge at which its reset acts
+is lost with the rest of its state, and a grant registered before the top's reset counts as a grant
+before the reset. The upstream must not send the first reservation after a
+core reset until every beat of the waves granted before the reset has been
+sent, and a backend must discard the credits that it owes for every beat
+that it has taken up to and including the edge at which its ``bk_valid`` is
+registered low. The block's own ready signals hold off every transfer while
+either level of the core is in reset, so no other sequencing is needed.
 
 In the ECO revision a core reset also clears the credit error flags; a
 register reset leaves them. In the metal revision a core reset also clears

@@ -39,44 +39,64 @@ Clocks and resets
 
 Each reset pin may be asserted and released at any time, asynchronously to
 either clock, and must stay low for at least two cycles of its own clock.
-Assertion acts on the first rising edge of the domain's clock after the pin
-falls. Release passes through a two-stage synchronizer. A reset of one
-domain alone never changes a register of the other domain.
+Both edges of a pin pass a two-stage synchronizer in the pin's own domain,
+and every register takes the reset synchronously. A reset of one domain
+alone never changes a register of the other domain.
 
 Core reset
 ~~~~~~~~~~
 
-From the first rising edge of ``core_clk`` after ``core_rst_n`` falls until
-the logic has left reset, ``res_ready``, ``exp_ready``, ``res_grant`` and
-every bit of ``bk_valid`` are low, credits are ignored, and a register access
-waits. ``res_ready`` and ``exp_ready`` rise together, at the third, fourth or
-fifth rising edge of ``core_clk`` after ``core_rst_n`` rises (the spread is
-the synchronizer's sampling of an asynchronous edge), and never before every
-``core_clk`` register of both levels has left reset. A transfer offered at
-that edge is accepted.
+The top takes a core reset at the third rising edge of ``core_clk`` after
+``core_rst_n`` falls, the first edge after the fall being the first, or at
+the fourth when the fall meets the setup or hold window of the
+synchronizer's first stage. At that edge ``res_ready``, ``exp_ready`` and
+``res_grant`` are registered low and the core side of the register port
+resets. Each slice takes the reset one edge after the top, at the fourth or
+fifth edge, where every bit of ``bk_valid`` is registered low.
+
+Until the edge at which it takes the reset, each level works as in normal
+operation. A transfer offered while its ready signal is high is accepted,
+reservations may be answered, beats may be read out to the backends and
+credits are taken. What the core accepts up to and including that edge is
+lost with the rest of its state. A wave whose grant is registered before
+the edge at which the top takes the reset counts as granted before the
+reset.
+
+From those edges until the release, ``res_ready``, ``exp_ready``,
+``res_grant`` and every bit of ``bk_valid`` stay low and a register access
+waits. ``res_ready`` and ``exp_ready`` are registered high together at the
+third, fourth or fifth rising edge of ``core_clk`` after ``core_rst_n``
+rises, the first edge after the rise being the first (the spread is the
+synchronizer's sampling of an asynchronous edge). A transfer is first
+accepted at the edge after that. Credits sampled up to and including the
+edge at which ``res_ready`` rises are ignored.
 
 A core reset returns every ``core_clk`` register to its reset value. Every
 slot of every slice is free, every free count is ``SLOTS``, the tracker is
 empty, the request queue is empty, no sequence is expected, and the control
 and error registers (``ERROR_WAVE`` included) are zero. Reservations that
-were queued or waiting are
-lost without an answer. Beats of waves granted before the reset that arrive
-after it are dropped (see `Export beats`_), so the upstream must not send the
-first reservation after a core reset until every beat of the waves granted
-before it has been sent. A backend discards the credits that it owes at a
-core reset, because a credit sent after the reset could name a slot that
-has been granted again.
+were queued or waiting are lost without an answer. Beats of waves granted
+before the reset that arrive after it are dropped (see `Export beats`_), so
+the upstream must not send the first reservation after a core reset until
+every beat of the waves granted before it has been sent. A backend discards
+the credits that it owes for the beats that it has taken up to and
+including the edge at which its ``bk_valid`` is registered low in the
+reset, because a credit sent after the reset could name a slot that has
+been granted again.
 
 Register reset
 ~~~~~~~~~~~~~~
 
-From the first rising edge of ``reg_clk`` after ``reg_rst_n`` falls until
-the logic has left reset, ``csr_ack`` is low and ``csr_req`` is ignored. The
-register side samples ``csr_req`` again from the third rising edge of
-``reg_clk`` after ``reg_rst_n`` rises. The register contents are
-``core_clk`` registers and do not change. An access that a register reset
-cuts off is either completed in the core or not performed at all, and the
-first access after the reset completes normally.
+The register side takes a register reset at the third or fourth rising
+edge of ``reg_clk`` after ``reg_rst_n`` falls, counted in the same way, and
+``csr_ack`` is registered low at that edge. Until then the register port
+works as in normal operation. From that edge until the release ``csr_ack``
+stays low and ``csr_req`` is ignored. The register side samples ``csr_req``
+again from the third rising edge of ``reg_clk`` after ``reg_rst_n`` rises.
+The register contents are ``core_clk`` registers and do not change. An
+access that a register reset cuts off is either completed in the core or
+not performed at all, and the first access after the reset completes
+normally.
 
 Ports
 -----
@@ -178,7 +198,8 @@ Slice
 
 Every input of ``eca_slice`` is registered at its boundary, and every output
 leaves from a register. ``core_rst_n`` of the slice is a synchronous reset,
-driven by a register in the top.
+driven by a register in the top that samples the top's own reset, so the
+slice takes a core reset and leaves it one edge after the top.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +318,7 @@ An export beat carries one quad for one render target into one slot of the
 slice ``exp_slice``. Every reserved slot receives exactly one beat, and a
 quad with no live pixel is still exported, with a zero mask. ``exp_ready`` is
 low only while the core is in reset. A beat of a granted wave may be
-sampled at any edge after the one at which ``res_grant`` rose.
+sampled at the edge at which ``res_grant`` rose or at any later edge.
 
 .. list-table::
    :header-rows: 1
@@ -421,15 +442,18 @@ The register port is a four-phase handshake on ``reg_clk``.
 3. The master lowers ``csr_req``, and the block then lowers ``csr_ack``. A new
    request may be raised once ``csr_ack`` is low.
 
-With both domains out of reset, and the hold-off below over, an access
-completes within 10 ``reg_clk`` cycles of ``csr_req`` being sampled high. The access itself is performed in
-the ``core_clk`` domain, in one cycle, and is ordered with the hardware
-updates of that cycle as the register map states.
+With both domains out of reset, and the hold-off below over, ``csr_ack``
+rises within 10 ``reg_clk`` cycles of ``csr_req`` being sampled high, and
+falls at the first rising edge of ``reg_clk`` that samples ``csr_req`` low.
+The access itself is performed in the ``core_clk`` domain, in one cycle,
+and is ordered with the hardware updates of that cycle as the register map
+states.
 
 After every core reset the core side holds its acknowledge low and ignores
-requests for 32 ``core_clk`` cycles. An access that was already acknowledged
-before the reset then withdraws its request before it can be served twice,
-and one that was still waiting is served after that time.
+requests for the 32 ``core_clk`` cycles after the edge at which
+``res_ready`` rises. An access that was already acknowledged before the
+reset then withdraws its request before it can be served twice, and one
+that was still waiting is served after that time.
 
 Addresses are byte addresses of 32-bit registers. An address that the map
 does not name, an unaligned one included, reads zero and ignores writes.
@@ -486,6 +510,10 @@ Bits that the map does not name read zero.
      - reserved
      - RO
      - reads zero; kept for per-slice credit error flags
+
+An answer shows in ``STATUS`` and ``FREE_COUNT`` from the edge at which
+``res_grant`` rises, and in ``ERROR``, ``ERROR_WAVE``, ``TRACKER``,
+``HEAD_WAVE`` and ``HEAD_OUTSTANDING`` from the edge after it.
 
 After a core reset, until the first reservation is answered, the expected
 sequence in ``STATUS`` and both tag fields of ``TRACKER`` read zero.

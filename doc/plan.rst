@@ -103,12 +103,15 @@ two-flop synchronizers (``eca_sync2``). The address, write data and read data
 are held in registers without reset, stable while qualified by the
 synchronized request or acknowledge.
 
-Each reset pin is synchronized in its own domain by ``eca_reset_sync``, which
-asserts at once and releases through two stages. ASAP7's scan flops have no
+Each reset pin is synchronized in its own domain by ``eca_reset_sync``, two
+flops without reset that pass the pin's fall as they pass its rise, so its
+output changes only after a clock edge. ASAP7's scan flops have no
 asynchronous reset, so every other register takes a synchronous reset from
-the synchronizer's output. The top drives each slice's reset from one
-register stage. With ``test_mode`` at 1 the synchronizers pass the pins
-through.
+a synchronizer's output. The top's registers take a reset at the third
+edge after the pin falls, or the fourth when the fall meets the first
+flop's setup or hold window. The top drives each slice's reset from one
+more register stage, so a slice enters and leaves reset one edge after the
+top. With ``test_mode`` at 1 the synchronizers pass the pins through.
 
 Clock gates (``eca_clock_gate``, one wrapper around ``ICGx1_ASAP7_75t_R``)
 enable every register bank with an idle state: slot metadata and link
