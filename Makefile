@@ -188,8 +188,8 @@ include scripts/recovery_checks.mk
 
 # every level of all six revisions from its sources to GDS, the sign-off
 # command on each of the ten configurations, then the project's own checks
-# on the final layouts and flat timing of every revision; every part runs, and
-# any failure fails the target
+# on the final layouts, flat timing and the timed reset simulation of every
+# revision; every part runs, and any failure fails the target
 # SIGNOFF_FLAGS=--release judges the release bars as well; each level's run still
 # lands in its default folder, which the level above it reads
 SIGNOFF_FLAGS ?=
@@ -217,7 +217,9 @@ signoff: final-eca_slice views-eca_slice final-eca_top eco-src eco-layout synth-
 	$(MAKE) --no-print-directory check-spares-bad check-hold-repair-bad check-floor-respin-bad checks-recovery-bad || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing check-flat-timing-eco check-flat-timing-spare check-flat-timing-metal \
 	  check-flat-timing-respin check-flat-timing-recovery check-flat-timing-bad clock-levels-eca_top || status=1; \
+	$(MAKE) --no-print-directory -k check-reset-timing-all check-reset-timing-bad || status=1; \
 	exit $$status
 
 .PHONY: signoff
 include scripts/handoff.mk
+include scripts/reset_timing.mk
