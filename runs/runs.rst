@@ -356,6 +356,17 @@ detailed routing on.
      - 0 router, 0 DRC deck
      - 2,856.3
      - 17,187 (342 spare)
+   * - `r24 <r24_reset_mend.rst>`_
+     - ``eca_top``, six revisions, recovery shown
+     - reset stage on the routed tops (metal only), final; flow's own
+       extraction
+     - +0.180
+     - 0
+     - +0.0052 (FF)
+     - 0
+     - 0 router
+     - 2,856.3
+     - 17,187 (342 spare)
 
 Cell count
 ----------
