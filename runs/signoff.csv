@@ -87,7 +87,7 @@ eca_top,bench_workload_start_ns,559
 eca_top,cell_area_um2,3204.89
 eca_top,core_area_um2,121634
 eca_top,die_area_um2,122886
-eca_top,excepted_endpoints,912
+eca_top,excepted_endpoints,904
 eca_top,exceptions,12
 eca_top,hold_slack_ns,0.01665
 eca_top,max_delays_ns,6.25
@@ -108,7 +108,7 @@ eca_top_eco,cell_area_um2,3221.33
 eca_top_eco,core_area_um2,121634
 eca_top_eco,die_area_um2,122886
 eca_top_eco,eco_cells,133
-eca_top_eco,excepted_endpoints,960
+eca_top_eco,excepted_endpoints,952
 eca_top_eco,exceptions,12
 eca_top_eco,hold_slack_ns,0.015474
 eca_top_eco,max_delays_ns,6.25
@@ -134,7 +134,7 @@ eca_top_metal,bench_workload_start_ns,559
 eca_top_metal,cell_area_um2,3257.03
 eca_top_metal,core_area_um2,121634
 eca_top_metal,die_area_um2,122886
-eca_top_metal,excepted_endpoints,966
+eca_top_metal,excepted_endpoints,958
 eca_top_metal,exceptions,12
 eca_top_metal,hold_slack_ns,0.015341
 eca_top_metal,max_delays_ns,6.25
@@ -161,7 +161,7 @@ eca_top_recovery,bench_workload_start_ns,559
 eca_top_recovery,cell_area_um2,2856.25
 eca_top_recovery,core_area_um2,121634
 eca_top_recovery,die_area_um2,122886
-eca_top_recovery,excepted_endpoints,966
+eca_top_recovery,excepted_endpoints,958
 eca_top_recovery,exceptions,12
 eca_top_recovery,hold_slack_ns,0.006641
 eca_top_recovery,max_delays_ns,6.25
@@ -187,7 +187,7 @@ eca_top_respin,bench_workload_start_ns,559
 eca_top_respin,cell_area_um2,2886.65
 eca_top_respin,core_area_um2,121634
 eca_top_respin,die_area_um2,122886
-eca_top_respin,excepted_endpoints,966
+eca_top_respin,excepted_endpoints,958
 eca_top_respin,exceptions,12
 eca_top_respin,hold_slack_ns,0.006064
 eca_top_respin,max_delays_ns,6.25
@@ -207,7 +207,7 @@ eca_top_spare,bench_workload_start_ns,559
 eca_top_spare,cell_area_um2,3257.03
 eca_top_spare,core_area_um2,121634
 eca_top_spare,die_area_um2,122886
-eca_top_spare,excepted_endpoints,960
+eca_top_spare,excepted_endpoints,952
 eca_top_spare,exceptions,12
 eca_top_spare,hold_slack_ns,0.015474
 eca_top_spare,max_delays_ns,6.25
