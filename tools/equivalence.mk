@@ -93,13 +93,14 @@ $(eval $(call equiv_rules,eca_top_metal,eca_top,build/eca_top_metal/equiv.key))
 build/eca_slice_eco/equiv.key build/eca_top_eco/equiv.key build/eca_top_metal/equiv.key: build/%/equiv.key: FORCE
 	$(call write_key,$(EQ_NETLIST_$*) $(SYNTH_SOURCES_$*))
 
-# The recovery's final netlists, against the RTL that their synthesis read:
-# the ECO slice's and the metal top's. The netlist is keyed and is no
+# The recovery's final netlists, against the RTL of their layouts: the ECO
+# slice's, and the metal top's with the reset mend, which the top's reset
+# stage puts into its layout. The netlist is keyed and is no
 # prerequisite, so a proof reads the layout as it is and never starts its flow.
 EQ_NETLIST_eca_slice_recovery ?= build/eca_slice_recovery/final/eca_slice.v
 EQ_NETLIST_eca_top_recovery ?= build/eca_top_recovery/final/eca_top.v
 SYNTH_SOURCES_eca_slice_recovery = $(SYNTH_SOURCES_eca_slice_eco)
-SYNTH_SOURCES_eca_top_recovery = $(SYNTH_SOURCES_eca_top_metal)
+SYNTH_SOURCES_eca_top_recovery = $(SYNTH_SOURCES_eca_top_metal_reset)
 EQ_CLOCKS_eca_slice_recovery = $(EQ_CLOCKS_eca_slice)
 EQ_CLOCKS_eca_top_recovery = $(EQ_CLOCKS_eca_top)
 EQ_BOXES_eca_top_recovery = $(EQ_BOXES_eca_top)
@@ -108,7 +109,7 @@ EQ_IGNORED_CELLS_eca_slice_recovery ?= TAPCELL_ASAP7_75t_R
 EQ_IGNORED_CELLS_eca_top_recovery ?= TAPCELL_ASAP7_75t_R $(foreach size,10 6 4 2 1,$(foreach vt,R L SL,DECAPx$(size)_ASAP7_75t_$(vt)))
 
 $(eval $(call equiv_rules,eca_slice_recovery,eca_slice,build/eca_slice_recovery/equiv.key,eca_slice_eco))
-$(eval $(call equiv_rules,eca_top_recovery,eca_top,build/eca_top_recovery/equiv.key,eca_top_metal))
+$(eval $(call equiv_rules,eca_top_recovery,eca_top,build/eca_top_recovery/equiv.key,eca_top_metal_reset))
 
 build/eca_slice_recovery/equiv.key build/eca_top_recovery/equiv.key: build/%/equiv.key: FORCE
 	@test -s $(EQ_NETLIST_$*) || { echo "equivalence of $*: no netlist $(EQ_NETLIST_$*)"; exit 1; }
