@@ -314,11 +314,12 @@ the scan chain after a flop on that leaf. The metal revision uses 15 spares
 of groups 7 and 8 in the top, and the spare list that its stage writes
 (``spares_used.txt``) names them.
 
-The base revision gave the results below. The slice's own sign-off on the
-same layout reported 158.4 ps of setup slack at the slow corner and
-12.3 ps of hold slack at the fast corner in the functional mode. The top's
-layout was rebuilt after its last sign-off, so its slacks are compared with
-the final stage only.
+The base revision's views, built by ``make handoff`` in run r25 from the
+final layouts with the reset mend, gave the results below. The sign-off
+runs of the same layouts reported 158.4 ps of setup slack at the slow
+corner and 12.3 ps of hold slack at the fast corner in the functional mode
+for the slice, and 40.4 ps and 16.7 ps for the top. The table compares the
+read-back slacks with the final stage's own report.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +342,7 @@ the final stage only.
    * - minimum period of ``core_clk`` in the slow model
      - 1,095.8 ps, which is 1,250 ps less the final stage's worst slack of
        154.2 ps between registers
-     - 1,054.4 ps (``reg_clk`` 413.8 ps)
+     - 1,054.4 ps (``reg_clk`` 414.0 ps)
    * - GDS cells
      -
      - 254 cells, ``eca_slice`` placed 8 times with the 278,171 shapes,
@@ -361,30 +362,30 @@ the final stage only.
      - 43.5, 43.5, 347.4 and 17.5 ps
    * - shift constraints read back, setup and hold at slow
      - 6,723.3 ps and 29.1 ps
-     - 256.0 ps and 43.5 ps
+     - 258.1 ps and 43.5 ps
    * - pin order
      -
      - 2,876 pins in the crossbar's order, 2,725 on the south edge and 151
        on the north
 
-The ECO revision's views, built from the final layouts of run r11, passed
+The ECO revision's views, built from its final layouts in run r25, passed
 the same checks. The slice has 622 pins in its netlist, abstract and timing
 models, two more than the base, and its models equal the views that the ECO
 top was built with. The top keeps its 2,876 pins in the crossbar's order,
 its GDS holds the ECO slice with the shapes of its own GDS, and its
-functional constraints read back give the source's worst slacks (38.3 ps
-of setup at SS, 15.8 ps of hold at FF).
+functional constraints read back give the source's worst slacks (38.9 ps
+of setup at SS, 14.3 ps of hold at FF).
 
-The spare and metal revisions' views, built from the final layouts of run
-r13, passed the same checks. The spare slice keeps the ECO slice's 622 pins
+The spare and metal revisions' views, built from their final layouts in
+run r25, passed the same checks. The spare slice keeps the ECO slice's 622 pins
 and its models equal the views that the spare and metal tops were built
 with. Both tops keep their 2,876 pins in the crossbar's order, their GDS
 hold the spare slice with the shapes of its own GDS, and their functional
-constraints read back give the source's worst slacks (spare 38.2 ps of
-setup at SS and 15.8 ps of hold at FF, metal 38.9 ps and 15.7 ps). The
-metal top's slow model gives a minimum ``core_clk`` period of 1,139.5 ps
-against the spare top's 1,106.3 ps, from the new paths of ``RESERVE_OFF``
-into the head register and read data bit 1.
+constraints read back give the source's worst slacks (spare 38.9 ps of
+setup at SS and 14.3 ps of hold at FF, metal 38.6 ps and 15.6 ps). The
+metal top's slow model gives a minimum ``core_clk`` period of 1,134.6 ps
+against the spare top's 1,113.6 ps; run r13 traced the difference to the
+new paths of ``RESERVE_OFF`` into the head register and read data bit 1.
 
 The top's typical extraction is made with the typical libraries alone,
 because the extraction moves a few values with the libraries loaded. It
@@ -418,13 +419,13 @@ the band within 27.6 um of a spare. The respin's three SPEF corners are
 one extraction by the open engine, as sign-off makes it, since the kit has
 one set of rules.
 
-The respin's views, built by ``make handoff-respin`` from the final layout
-of run r16, passed the checks above: 2,876 pins in the crossbar's order in
+The respin's views, built by ``make handoff`` from its final layout in run
+r25, passed the checks above: 2,876 pins in the crossbar's order in
 the netlist, abstract and timing models, the GDS holding the spare slice
 with the shapes of its own GDS, and the functional constraints read back
-with the source's worst slacks (111.2 ps of setup at SS and 6.1 ps of hold
+with the source's worst slacks (111.2 ps of setup at SS and 5.8 ps of hold
 at FF). The top's slow model gives a minimum ``core_clk``
-period of 1,125.4 ps.
+period of 1,125.5 ps.
 
 
 Recovery revision

@@ -367,6 +367,17 @@ detailed routing on.
      - 0 router
      - 2,856.3
      - 17,187 (342 spare)
+   * - `r25 <r25_release_clean.rst>`_
+     - all ten configurations, ``eca_top`` recovery shown
+     - clean clone, all six revisions rebuilt with the reset mend, release
+       sign-off of all ten configurations
+     - +0.178
+     - 0
+     - +0.0066 (FF)
+     - 0
+     - 0 router, 0 DRC deck
+     - 2,856.3
+     - 17,187 (342 spare)
 
 Cell count
 ----------
